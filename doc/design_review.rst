@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who saw only the requirements
+and the plan. They worked concrete cases through it and reported the faults that they could
+show. Each row gives the failing case, its severity, the fix now in the specification, and the
+testbench run (``+test=NAME``) or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - APPLY reaches the core after rows 0 to 2 of a surface. Holding ``sp_ready`` low until
+       nothing is in flight starves rows 3 to 7, so the surface never leaves flight and the
+       port hangs.
+     - high
+     - A pending set blocks only the next row 0, and the core takes it once the surfaces in
+       flight have drained.
+     - ``apply``
+   * - R2
+     - With ``vp_ready`` low until the output queue fills, a queue entry frees in cycle 16 and
+       the reads of the oldest surface start in 18, while row 0 of the surface two behind was
+       accepted in 16 on a ready decided in 15. Its write slot is taken and the row is lost.
+     - high
+     - The second pass is granted three cycles before its first read, in the cycle in which
+       row 7 is accepted at full rate, and the writer sees the grant when it decides
+       ``sp_ready``. An assertion in ``mvv_ingest`` fails on any bank write and read in one
+       cycle.
+     - ``backpressure``
+   * - R3
+     - A core reset after rows 0 to 3. The ME then sends row 4, which the block took as row 0,
+       and every later surface was made of two ME surfaces.
+     - high
+     - ``sp_sof`` restarts the row count. A row without ``sp_sof`` where a surface should
+       start is dropped, and a surface cut short by an early ``sp_sof`` is dropped without a
+       vector. Both set FRAME_ERR, except for the rows dropped right after a core reset.
+     - ``core_reset``, ``frame``
+   * - R4
+     - WIDTH = 1000 was to get the two-cycle ERROR, but HWDATA arrives 1.0 ns into the data
+       phase and HRESP is due 1.0 ns before its end, so the range check has -0.06 ns before
+       any logic.
+     - high
+     - ERROR only for sub-word and unmapped accesses, which are known in the address phase.
+       An out-of-range value is not written, gets OKAY and sets CONFIG_ERR.
+     - ``regs``, ``func`` timing of the AHB ports
+   * - R5
+     - A reset of one domain alone looked like an event in the other. A toggle event left at
+       1 returns to 0 on reset, and a Gray count of 0011 clears to 0000 in one edge, so the
+       fabric can capture 0010.
+     - medium
+     - Error events are levels that the fabric acknowledges. The fabric keeps the vector
+       total itself, adding the differences of the synchronized Gray count only while core
+       ready is high.
+     - ``core_reset``, ``fab_reset``
+   * - R6
+     - Software writes PER_THRESH while an APPLY waits for the drain, and the core captures
+       the value while it changes.
+     - medium
+     - APPLY copies the set into a transfer register without reset, which changes only while
+       the handshake is idle. The core captures it only while it sees the request.
+     - ``apply``, ``fab_reset``
+   * - R7
+     - Header bit 63 was used nowhere, so at a scene cut a periodic surface took the stale
+       temporal prediction.
+     - medium
+     - The temporal prediction is present only when bit 63 is 1.
+     - ``periodic``, model tests
+   * - R8
+     - With WIDTH 4 and the latency reserve spent, block (1, y) reads the above-right word
+       before block (3, y-1) has written it.
+     - medium
+     - WIDTH is 8 to 960. The line buffer is read one cycle after the second-pass grant, and
+       the entries carry their block row, so a stale entry is never taken as present.
+     - ``geometry``
+   * - R9
+     - The east column above the line buffers was to hold the decision, both queues and the
+       output registers at 55 to 74% local density.
+     - medium
+     - The context queue is placed over SB1 beside the resolver.
+     - placement density and congestion map of the first placed run
+   * - R10
+     - Centered banks start inside the western third of the south edge, so south pins would
+       sit in front of a flush macro.
+     - low
+     - South pins end before the first macro that is flush with the south edge.
+     - ``scripts/check_floorplan.tcl`` in CI
+   * - R11
+     - The neighbourhood of a local minimum was not stated.
+     - low
+     - Up to eight neighbours inside the surface.
+     - model tests, ``periodic``
+   * - R12
+     - A registered ``vp_ready`` would see a transfer a cycle late and offer the same vector
+       again.
+     - low
+     - ``vp_ready`` acts on the output register in the same cycle.
+     - ``toggle``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The asynchronously asserted internal reset dropped ``sp_ready`` and ``vp_valid`` at any
+       phase of ``core_clk``, possibly inside the setup window of the ME's flops, which then
+       disagree. Static timing does not see it.
+     - high
+     - Both edges of ``core_rst_n`` are synchronized. The synchronized reset resets the core
+       flops and gates ``sp_ready`` and ``vp_valid``, so the ports close in the cycle in which
+       the logic enters reset, from a clock edge.
+     - ``core_reset``
+   * - S2
+     - Two sections of the plan gave opposite rules for an early ``sp_sof``: restart and drop,
+       or keep the block's own row count.
+     - high
+     - Restart and drop is the only rule. Keeping on with the surface is left only for a
+       header outside the geometry.
+     - ``frame``
+   * - S3
+     - A dropped surface left the previous row's vectors marked valid in its line-buffer word
+       and lost the vector of its neighbour in the same word.
+     - medium
+     - A word is also written when the next decided block of its direction lies in another
+       word or row, with the missing half empty. Each entry holds its block row in bits 31:22
+       and is present only when that equals y - 1. The separate valid bit is gone.
+     - ``frame``, model tests
+   * - S4
+     - After a core reset the fabric's "current set" could be a half-written live set.
+     - medium
+     - The fabric sends the transfer register if an APPLY has happened since its last reset,
+       and otherwise loads the reset values into it first.
+     - ``core_reset``
+   * - S5
+     - A core reset alone made VECTOR_COUNT jump to zero once core ready rose again.
+     - medium
+     - The 32-bit total is kept in the fabric domain, which adds the differences of
+       successive Gray samples, restarts its base after either reset and adds nothing while
+       core ready is low.
+     - ``core_reset``
+   * - S6
+     - GEOMETRY had two minimum widths, and WIDTH 4 breaks the above-right prediction once the
+       latency reserve is used.
+     - medium
+     - WIDTH is 8 to 960. A write of 7 is rejected with CONFIG_ERR.
+     - ``regs``, ``geometry``

@@ -1,0 +1,401 @@
+MVV specification
+=================
+
+MVV validates the motion vectors that the motion estimator (ME) of an 8K frame-rate converter
+finds in periodic picture content. For every 8x8 block and direction the ME sends a 16x8 SAD
+surface and a header. We measure how similar the surface is to itself at a set of lattice
+offsets, find its minima, and when the surface looks periodic we pick the candidate that best
+agrees with the neighbouring vectors. The validated vector goes back to the ME at most 36
+cycles after the surface's first row, and a new surface is accepted every 8 cycles.
+
+The block is one flat level, ``mvv``, on ASAP7, built with OpenROAD-flow-scripts and our own
+hooks. The ports, pin slots, formats and registers are in the interface specification
+(MVV interface). This document gives the function, the micro-architecture, the floorplan and
+the budgets.
+
+Rates and sizes
+---------------
+
+A 7680x4320 field has 960 x 540 = 518,400 blocks. Both directions at 120 fields per second
+need 2 x 518,400 x 120 = 124.4 M surfaces/s. At 1.125 GHz and one surface every 8 cycles we
+accept 140.6 M/s, which leaves 13% for gaps in the ME's stream.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Value
+   * - ``core_clk``
+     - clock
+     - 889 ps (1.125 GHz), setup uncertainty 27 ps, hold 8 ps
+   * - ``fab_clk``
+     - clock
+     - 2.0 ns (500 MHz), asynchronous to ``core_clk``, uncertainty 60 ps
+   * - ``core_rst_n``
+     - reset
+     - active low, both edges synchronized to ``core_clk`` by ``mvv_reset_sync``
+   * - ``ahb_hresetn``
+     - reset
+     - active low, both edges synchronized to ``fab_clk`` by ``mvv_reset_sync``
+   * - ``func``
+     - mode
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - mode
+     - ``test_mode`` = 1, ``scan_en`` = 1, both clocks at 5.0 ns (200 MHz), eight chains
+
+Every flop resets synchronously from its domain's synchronized reset, because no ASAP7 scan
+flop has an asynchronous reset. The synchronizer itself is two plain flops, so both edges of
+the reset are synchronized. With ``test_mode`` high the reset pin drives the reset net
+directly through a mux, which gives the scan patterns control of reset.
+
+The synchronized core reset also gates ``sp_ready`` and ``vp_valid`` at the pins. Both ports
+therefore close just after the ``core_clk`` edge at which the logic enters reset, and the ME
+never sees them change at another phase of the clock.
+
+Function
+--------
+
+Row r (0 to 7) and lane c (0 to 15) of a surface hold SAD S(i) at raster index i = 16r + c,
+for the candidate vector V(i) = (cx + c - 8, cy + r - 4), computed in 11-bit two's
+complement. All arithmetic is integer and truncating. The reference model
+(``model/mvv_model.py``) is bit-exact with the RTL.
+
+Periodicity
+~~~~~~~~~~~
+
+The network works on t(i) = S(i) >> 4, 12 bits. For a lattice offset (dy, dx) it sums
+|t(r, c) - t(r - dy, c - dx)| over every pair inside the surface, and divides by the pair
+count (8 - dy)(16 - |dx|), rounding down, which gives a 12-bit mean. The parameter
+``N_OFFSETS`` (8 to 16) takes the first entries of this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - (dy, dx)
+     - 0,1
+     - 0,2
+     - 1,0
+     - 0,3
+     - 0,4
+     - 2,0
+     - 0,5
+     - 0,6
+     - 3,0
+     - 0,7
+     - 0,8
+     - 4,0
+     - 1,1
+     - 1,-1
+     - 2,2
+     - 2,-2
+
+The best offset k is the one with the smallest mean (the lower index on a tie), and M is its
+mean.
+
+Minima
+~~~~~~
+
+The global minimum G sits at index g (the lower index on a tie). The ring minimum R is the
+smallest SAD at a Chebyshev distance of 2 or more from g, that is with |r - r_g| >= 2 or
+|c - c_g| >= 2. L counts the positions whose SAD is strictly below that of each of their up to
+eight neighbours inside the surface (three at a corner, five on an edge).
+
+Resolver
+~~~~~~~~
+
+The resolver adds a distance penalty to each SAD. It has up to four predictions:
+
+* above, the validated vector of block (x, y - 1) from the line buffer,
+* above-right, that of block (x + 1, y - 1), which also needs x + 1 < WIDTH,
+* temporal, from the header, present when header bit 63 is 1,
+* left, the raw best V(g) of the most recent surface of the same direction whose first pass
+  finished, present when that surface was block (x - 1, y).
+
+A line-buffer entry is present when y >= 1 and the block row stored in it is y - 1. A dropped
+surface never finishes its first pass, so it is never a left prediction.
+
+D(i) is the smallest L1 distance from V(i) to a present prediction, or 0 when none is
+present. The cost is min(S(i) + ((LAMBDA x D(i)) >> 2), 65535), and the resolver's choice is
+the lowest cost, with the lower index on a tie.
+
+For example, take a surface centred at (0, 0) with only the temporal prediction (-4, 0)
+present and LAMBDA = 4. Candidate i = 16 x 4 + 4 = 68 has V = (-4, 0), D = 0 and keeps its
+SAD. Candidate 76 has V = (4, 0), D = 8 and pays 8. With equal SADs of 100 at both, the
+resolver picks 68.
+
+Decision
+~~~~~~~~
+
+The surface is periodic when M <= PER_THRESH, R - G <= MARGIN and L >= MIN_COUNT. A periodic
+surface returns the resolver's choice and the period (dx, dy) of offset k. Any other surface
+returns V(g) with a period of zero. The confidence is min(R - G, 255). The returned vector is
+written to the line buffer at (x, y) for the next block row.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Ingest and banks
+     - ``mvv_ingest``
+     - edge and lane registers, framing, surface ids, bank writes, second-pass grant and reads
+   * - History
+     - ``mvv_history``
+     - t of the four rows above the current one
+   * - Periodicity network
+     - ``mvv_period``
+     - per-offset row sums, accumulators, exact division, best offset
+   * - Minima
+     - ``mvv_minima``
+     - G, g and L in the first pass, R in the second
+   * - Context queue
+     - ``mvv_context``
+     - header and first-pass results of the 16 surfaces in flight, left prediction
+   * - Resolver
+     - ``mvv_resolver``
+     - distance penalties and the lowest-cost choice
+   * - Line buffer
+     - ``mvv_linebuf``
+     - four 256x64 macros, previous block row of both directions
+   * - Decision
+     - ``mvv_decision``
+     - periodic rule, vector word, line-buffer write
+   * - Output queue
+     - ``mvv_outq``
+     - four vector words, output register
+   * - Registers
+     - ``mvv_regs``
+     - AHB-Lite slave on ``fab_clk``
+   * - Crossings
+     - ``mvv_cdc``
+     - set handshake, error levels, status, vector count
+
+The SRAMs, clock gates and synchronizers sit behind the wrappers ``mvv_sram_64x256``,
+``mvv_sram_256x64``, ``mvv_clock_gate``, ``mvv_sync`` and ``mvv_reset_sync``. Every unit
+clocks its registers through its own ``mvv_clock_gate``, an ASAP7 ICG cell whose test enable
+is ``scan_en``.
+
+The first pass runs on the rows as they arrive. The second pass reads the surface back from its
+bank. Cycles count from the acceptance of row 0, at full rate with no back-pressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0 to 7
+     - rows accepted
+   * - r + 1
+     - edge register, in pin order
+   * - r + 2
+     - lane register, SAD write of row r, history shift, first-pass units take row r
+   * - 7
+     - second-pass grant, as row 7 is accepted
+   * - 8
+     - line-buffer read of above and above-right
+   * - 10 to 17
+     - second-pass reads of the same bank
+   * - 12
+     - first-pass G, g and L final, left prediction fixed in the context queue
+   * - 12 to 19
+     - readback register
+   * - 13
+     - second pass takes g, the predictions and the header from the context queue
+   * - 18 or earlier
+     - network result in the context queue
+
+The latency of the later stages, and the measured total, are in the section Latency below.
+
+The ring mask needs g, which is final one cycle before the second pass takes it, because the
+grant comes no earlier than the acceptance of row 7 and g is final five cycles after it. The
+left prediction comes from the previous surface of the same direction, whose g is final by
+cycle 4 even when one direction arrives back to back. The distance penalties do not depend on
+this surface's SADs, so their per-lane and per-row parts are computed while the rows are read
+back.
+
+Memories and queues
+-------------------
+
+Surface s goes to bank s mod 2, slot (s / 2) mod 8, address 8 x slot + row. Its id is
+s mod 16. A row is accepted only when its write cycle on its bank is free, and a row never
+waits inside the block. Because ``sp_ready`` is a register and a row is written two cycles
+after its acceptance, a second pass is granted three cycles before its first read. At full
+rate each bank then alternates 8 write cycles and 8 read cycles, so the grant costs no
+latency. The reader has priority, and the writer holds ``sp_ready`` low on a conflict.
+
+A second pass is granted only with an output-queue entry reserved, so nothing behind the
+SRAMs ever stalls, and at most one second pass runs at a time. A surface is in flight from its
+row 0 until its vector enters the output queue, and at most 16 are in flight. The context
+queue holds each in-flight surface's header, first-pass results and left prediction in flops.
+
+The row count restarts on every ``sp_sof``. A row that arrives without ``sp_sof`` when a surface
+should start is taken and dropped. A surface cut short by an early ``sp_sof`` is dropped too,
+returns no vector and gives up its id to the new surface. Both set the sticky frame error.
+After a core reset the block drops rows until the next ``sp_sof`` without setting it.
+
+Line buffer
+~~~~~~~~~~~
+
+The line buffer holds both directions' entries for the row above, two columns to a word.
+For word w = x >> 1, direction d uses macro LB(2d + w mod 2) at address w >> 1, with the
+even column in bits 31:0 and the odd one in bits 63:32. Above and above-right are then read
+in one cycle. An entry holds the vector in bits 21:0 and the block row y in bits 31:22. An
+empty entry is all ones, whose row field (1023) never equals y - 1.
+
+A word is written when its odd column is decided, when the row's last column (x = WIDTH - 1)
+is decided, or when the next decided block of its direction lies in another word or row. A
+column that was never decided is written as an empty entry. A word is never written before
+both of its columns of the current row are settled, so a read never sees the current row.
+When a read and a write meet on one macro, the read goes first and the write waits a cycle.
+After a core reset all four macros are cleared in 256 cycles, and ``sp_ready`` stays low until
+that is done.
+
+For example, with WIDTH 8 in forward order, block (3, 5) is read in cycle 8 of its surface,
+while the last write of row 4 that it needs (word 1, columns 2 and 3) came from block (3, 4),
+decided 5 x 8 = 40 cycles earlier.
+
+Control and crossings
+---------------------
+
+The AHB-Lite registers live in the ``fab_clk`` domain (MVV interface, section Registers).
+APPLY copies the register set into a transfer register that has no reset and changes only
+while the handshake is idle, and a four-phase handshake moves it to the core. A pending request
+stops the next row 0 from being accepted, never a row inside a surface, and the core takes the
+set once the surfaces in flight have drained. After its own reset the core asks for a set and
+does not accept a surface until it has one. The fabric then sends its transfer register if an
+APPLY has happened since its own last reset, and otherwise loads the reset values into it
+first.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - set request, core request, error acknowledges
+     - fab, core
+     - core, fab
+     - two-flop synchronizer (``mvv_sync``)
+   * - transfer register, 64 bits
+     - fab
+     - core
+     - qualified by the synchronized request
+   * - error levels (frame, header), core ready, idle
+     - core
+     - fab
+     - two-flop synchronizer
+   * - vector count, 8-bit Gray code
+     - core
+     - fab
+     - two-flop synchronizer per bit
+   * - ``core_rst_n``, ``ahb_hresetn``
+     - pin
+     - core, fab
+     - reset synchronizer
+
+Error events are levels that the fabric acknowledges, so a reset of either side leaves no
+false edge. The fabric keeps the 32-bit vector total itself. It adds the modulo-256
+difference of successive synchronized Gray samples, restarts its base after either reset, and
+adds nothing while core ready is low. Core ready falls with the synchronized reset, one core
+cycle before the Gray counter clears, so the fabric never takes the cleared count as a step.
+
+Test
+----
+
+Every unit has full scan and clock gates. Scan is inserted after synthesis by
+``flow/scan.tcl`` as eight chains of near-equal length, stitched by placement. A chain that
+holds both domains changes domain once, through a lockup latch, and no chain ends on a
+synchronizer's first stage.
+
+Floorplan
+---------
+
+The core is sized from the first synthesis as (cell area + macro area) / 0.46, at 1.6:1 with
+the long edge north. The data flows from the north pins southward, and the macros sit on the
+south and east edges with their pin edges facing channels.
+
+.. code-block:: text
+
+    north:  sp_data (interleaved)  sp_hdr  sp_sof/valid/ready      vp_data/valid/ready
+    +------------------------------------------------------------------------------+
+    | edge registers in pin order                                  | output regs   |
+    | regather to lane order, lane register, history, minima       | decision,     |
+    | periodicity network     | resolver    | context queue        | output queue  |
+    | (lanes west to east)    | over the banks' channel            |---------------|
+    | AHB regs, CDC | SB0 (MY) | 12 um | SB1 (R0) |                 | LB2 | LB3     |
+    |               |          |channel|          |                 | LB0 | LB1     |
+    +------------------------------------------------------------------------------+
+    south:  ahb_*, clocks, resets, scan (western third)
+
+The two 64x256 banks stand at the middle of the south edge, mirrored so that their pin edges
+face each other across a 12 um channel. Matching write-data pins then line up across the
+channel, and the readback register sits in it. The four 256x64 macros form two mirrored pairs
+in the south-east corner, forward below backward. The column above them holds only the
+decision, the output queue and the output registers. The context queue sits over SB1 beside
+the resolver. The south pins end before the first macro that is flush with the south edge.
+Macros are placed by query in ``flow/floorplan.tcl``, flush with the edges, on the placement
+grid.
+
+Power and routing
+-----------------
+
+Signals route on M2 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails, M5
+and M6 stripes, and M8 and M9 straps joined to M6 by via stacks, with a macro grid over the
+SRAMs' M4 pins. The static drop is at most 3% on each rail, with 3 mW for each 64x256 macro and
+1 mW for each 256x64 macro (estimates).
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at SS, 0.63 V, 100 C
+   * - ME inputs (``sp_*`` in, ``vp_ready``)
+     - 356 ps outside, so the edge register is next to the pins
+   * - ME outputs (``vp_*`` out, ``sp_ready``)
+     - 400 ps outside, from a register next to the pins
+   * - AHB-Lite
+     - 1.0 ns each way of the 2.0 ns period
+   * - SRAM
+     - 218 ps clock to data and 50 ps setup and hold, each with the 10% derate of a
+       typical-only view
+   * - core stage
+     - about 600 ps of logic at placement
+
+A core stage has 889 ps. Setup uncertainty takes 27 ps, the scan mux about 20 ps and 5% OCV
+about 40 ps on a 600 ps path, which leaves some 200 ps for wires and the clock tree. The SRAM
+read path is 218 x 1.1 = 240 ps to the macro pin, so the readback register sits next to the
+banks in their channel. Port budgets count from the mean clock arrival at the port registers,
+whose arrivals must stay within 30 ps of their mean.
+
+LVT is the base threshold voltage for flops and clock buffers. SLVT is used only where a path
+needs it, for at most 25% of the cells.
