@@ -1,0 +1,299 @@
+// Every crossing between fab_clk and core_clk goes through this unit.
+// APPLY and the core's own request after its reset move a transfer register to the core with a
+// four-phase request and acknowledge, and the core captures the register while its synchronized
+// request is high. Error events cross as levels that the fabric acknowledges, core ready and idle
+// cross as levels, and the vector count crosses as an 8-bit Gray code that the fabric adds up.
+module mvv_cdc (
+  input  logic        fab_clk,
+  input  logic        fab_rst,
+  input  logic        core_clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  input  logic        apply_start,
+  input  logic [63:0] live_config,
+  output logic        apply_busy,
+  output logic        core_ready_sync,
+  output logic        core_idle_sync,
+  output logic        frame_error_event,
+  output logic        header_error_event,
+  output logic [31:0] vector_total,
+
+  output logic [63:0] cfg,
+  output logic        cfg_valid,
+  output logic        cfg_pending,
+  input  logic        drained,
+  input  logic        core_ready,
+  input  logic        core_idle,
+  input  logic        frame_error,
+  input  logic        header_error,
+  input  logic        vector_sent
+);
+
+  localparam logic [63:0] DEFAULT_CONFIG = {10'd540, 10'd960, 8'd4, 8'd2, 16'd256, 12'd32};
+
+  // Fabric side registers
+  logic        transfer_clk;
+  logic        total_clk;
+  logic [63:0] transfer_q;
+  logic        request_q;
+  logic        request_delay_q;
+  logic        applied_q;
+  logic [1:0]  error_ack_q;
+  logic [7:0]  count_base_q;
+  logic        count_base_valid_q;
+  logic [31:0] vector_total_q;
+
+  // Core side registers
+  logic        config_clk;
+  logic        count_clk;
+  logic [63:0] cfg_q;
+  logic        cfg_valid_q;
+  logic        acknowledge_q;
+  logic [1:0]  error_level_q;
+  logic [1:0]  error_pending_q;
+  logic        reset_delay_q;
+  logic        ready_level_q;
+  logic        idle_level_q;
+  logic [7:0]  count_gray_q;
+
+  // Synchronized copies
+  logic        request_sync;
+  logic [1:0]  error_ack_sync;
+  logic        acknowledge_sync;
+  logic        config_valid_sync;
+  logic [1:0]  error_level_sync;
+  logic        ready_level_sync;
+  logic        idle_level_sync;
+  logic [7:0]  count_gray_sync;
+
+  // Into the core domain
+  mvv_sync #(.WIDTH(1)) sync_request (
+    .clk      (core_clk),
+    .data_in  (request_q),
+    .data_out (request_sync)
+  );
+
+  mvv_sync #(.WIDTH(2)) sync_error_ack (
+    .clk      (core_clk),
+    .data_in  (error_ack_q),
+    .data_out (error_ack_sync)
+  );
+
+  // Into the fabric domain
+  mvv_sync #(.WIDTH(1)) sync_acknowledge (
+    .clk      (fab_clk),
+    .data_in  (acknowledge_q),
+    .data_out (acknowledge_sync)
+  );
+
+  mvv_sync #(.WIDTH(1)) sync_config_valid (
+    .clk      (fab_clk),
+    .data_in  (cfg_valid_q),
+    .data_out (config_valid_sync)
+  );
+
+  mvv_sync #(.WIDTH(2)) sync_error_level (
+    .clk      (fab_clk),
+    .data_in  (error_level_q),
+    .data_out (error_level_sync)
+  );
+
+  mvv_sync #(.WIDTH(1)) sync_core_ready (
+    .clk      (fab_clk),
+    .data_in  (ready_level_q),
+    .data_out (ready_level_sync)
+  );
+
+  mvv_sync #(.WIDTH(1)) sync_core_idle (
+    .clk      (fab_clk),
+    .data_in  (idle_level_q),
+    .data_out (idle_level_sync)
+  );
+
+  mvv_sync #(.WIDTH(8)) sync_count (
+    .clk      (fab_clk),
+    .data_in  (count_gray_q),
+    .data_out (count_gray_sync)
+  );
+
+  // Fabric set handshake
+  logic handshake_idle;
+  logic config_needed;
+  logic request_start;
+  logic transfer_write;
+
+  assign handshake_idle = ~request_q & ~request_delay_q & ~acknowledge_sync;
+  assign config_needed = ~config_valid_sync;
+  assign request_start = handshake_idle & (apply_start | config_needed) & ~fab_rst;
+  assign transfer_write = handshake_idle & (apply_start | (config_needed & ~applied_q)) & ~fab_rst;
+  assign apply_busy = ~handshake_idle;
+
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst) begin
+      request_q <= 1'b0;
+      applied_q <= 1'b0;
+    end else begin
+      request_q <= request_start | (request_q & ~acknowledge_sync);
+      applied_q <= applied_q | (request_start & apply_start);
+    end
+  end
+
+  // A fabric reset drops the request without an acknowledge, and the core can still capture for
+  // about two core cycles (1.8 ns) after that. Staying busy one more fab cycle keeps the transfer
+  // register still for at least 4.0 ns after the request falls.
+  always_ff @(posedge fab_clk) begin
+    request_delay_q <= request_q;
+  end
+
+  mvv_clock_gate transfer_gate (
+    .clk       (fab_clk),
+    .enable    (transfer_write),
+    .scan_en   (scan_en),
+    .gated_clk (transfer_clk)
+  );
+
+  // Transfer register, no reset
+  always_ff @(posedge transfer_clk) begin
+    transfer_q <= apply_start ? live_config : DEFAULT_CONFIG;
+  end
+
+  // Fabric error acknowledge
+  // The acknowledge copies the level even in reset, so a level still high after a fabric reset
+  // makes no second event.
+  always_ff @(posedge fab_clk) begin
+    error_ack_q <= error_level_sync;
+  end
+
+  assign frame_error_event = error_level_sync[0] & ~error_ack_q[0] & ~fab_rst;
+  assign header_error_event = error_level_sync[1] & ~error_ack_q[1] & ~fab_rst;
+
+  // Fabric vector total
+  logic [7:0] count_binary;
+  logic [7:0] count_step;
+  logic       total_active;
+
+  for (genvar i = 0; i < 8; i++) begin : gray_to_binary
+    assign count_binary[i] = ^count_gray_sync[7:i];
+  end
+
+  assign count_step = count_binary - count_base_q;
+  assign total_active = fab_rst | (ready_level_sync ^ count_base_valid_q) | (count_base_valid_q & (count_step != 8'd0));
+
+  mvv_clock_gate total_gate (
+    .clk       (fab_clk),
+    .enable    (total_active),
+    .scan_en   (scan_en),
+    .gated_clk (total_clk)
+  );
+
+  // The first sample with core ready high is only a base, so neither reset makes a step
+  always_ff @(posedge total_clk) begin
+    if (fab_rst) begin
+      count_base_valid_q <= 1'b0;
+      vector_total_q <= 32'd0;
+    end else begin
+      count_base_valid_q <= ready_level_sync;
+      if (ready_level_sync & count_base_valid_q) begin
+        vector_total_q <= vector_total_q + {24'd0, count_step};
+      end
+    end
+  end
+
+  always_ff @(posedge total_clk) begin
+    count_base_q <= count_binary;
+  end
+
+  assign core_ready_sync = ready_level_sync;
+  assign core_idle_sync = idle_level_sync;
+  assign vector_total = vector_total_q;
+
+  // Core set capture
+  logic config_take;
+
+  assign cfg_pending = request_sync & ~acknowledge_q;
+  assign config_take = cfg_pending & (drained | ~cfg_valid_q) & ~rst;
+
+  mvv_clock_gate config_gate (
+    .clk       (core_clk),
+    .enable    (config_take),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  // The core captures transfer_q only while its synchronized request is high. The register is
+  // written on the fab edge that raises the request and holds after it, and the capture comes at
+  // least two core cycles later.
+  always_ff @(posedge config_clk) begin
+    cfg_q <= transfer_q;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      cfg_valid_q <= 1'b0;
+    end else begin
+      cfg_valid_q <= cfg_valid_q | config_take;
+    end
+  end
+
+  // The acknowledge has no reset, so a core reset never cuts a handshake short. It falls only
+  // after the request has.
+  always_ff @(posedge core_clk) begin
+    acknowledge_q <= config_take | (acknowledge_q & request_sync);
+  end
+
+  assign cfg = cfg_q;
+  assign cfg_valid = cfg_valid_q;
+
+  // Core error levels with pending events
+  logic [1:0] error_event;
+  logic [1:0] error_raise;
+
+  assign error_event = {header_error, frame_error};
+  assign error_raise = ~error_level_q & ~error_ack_sync & (error_event | error_pending_q);
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      error_level_q <= 2'b00;
+      error_pending_q <= 2'b00;
+    end else begin
+      error_level_q <= error_raise | (error_level_q & ~error_ack_sync);
+      error_pending_q <= ~error_raise & (error_pending_q | error_event);
+    end
+  end
+
+  // Core ready and idle levels
+  // Ready falls on the first reset edge and the Gray counter clears one edge later, so the
+  // fabric stops counting before it can sample a cleared count.
+  always_ff @(posedge core_clk) begin
+    reset_delay_q <= rst;
+    ready_level_q <= core_ready & ~rst & ~reset_delay_q;
+    idle_level_q <= core_idle;
+  end
+
+  // Core Gray vector counter
+  logic [7:0] gray_binary;
+  logic [7:0] gray_binary_next;
+
+  for (genvar i = 0; i < 8; i++) begin : gray_count_to_binary
+    assign gray_binary[i] = ^count_gray_q[7:i];
+  end
+
+  assign gray_binary_next = gray_binary + 8'd1;
+
+  mvv_clock_gate count_gate (
+    .clk       (core_clk),
+    .enable    (reset_delay_q | (vector_sent & ~rst)),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (reset_delay_q) begin
+      count_gray_q <= 8'd0;
+    end else begin
+      count_gray_q <= gray_binary_next ^ (gray_binary_next >> 1);
+    end
+  end
+
+endmodule
