@@ -7,7 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from mvv_model import OFFSETS, Config, Header, Validator, pack_header, pack_row  # noqa: E402
+from mvv_model import DEFAULT_OFFSETS, OFFSETS, Config, Header, Validator, pack_header, pack_row  # noqa: E402
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
 
@@ -188,7 +188,7 @@ def write_case(name, config, surfaces):
     prefix = os.path.join(CASES, name)
 
     write_lines(f"{prefix}_cfg.hex",
-                f"{name}, PER_THRESH MARGIN MIN_COUNT LAMBDA WIDTH HEIGHT surfaces, N_OFFSETS 12",
+                f"{name}, PER_THRESH MARGIN MIN_COUNT LAMBDA WIDTH HEIGHT surfaces, N_OFFSETS {DEFAULT_OFFSETS}",
                 [f"{value:08x}" for value in (config.per_thresh, config.margin,
                                              config.min_count, config.lambda_, config.width,
                                              config.height, count)])

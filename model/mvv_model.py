@@ -10,7 +10,7 @@ OFFSETS = (
     (0, 1), (0, 2), (1, 0), (0, 3), (0, 4), (2, 0), (0, 5), (0, 6),
     (3, 0), (0, 7), (0, 8), (4, 0), (1, 1), (1, -1), (2, 2), (2, -2),
 )
-DEFAULT_OFFSETS = 12
+DEFAULT_OFFSETS = 8
 
 COST_LIMIT = 0xFFFF
 EMPTY_ENTRY = 0xFFFF_FFFF

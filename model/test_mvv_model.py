@@ -180,15 +180,16 @@ def test_resolve_nearest_prediction_counts():
 
 
 # temporal prediction at a scene cut (R7)
+# The twin surface repeats every 8 lanes, so these use the full 12-offset table
 def test_scene_cut_without_temporal_prediction():
-    vector = run(Validator(), 0, 0, twin(), cx=-100, cy=0, tx=0, ty=0, temporal_valid=0)
+    vector = run(Validator(12), 0, 0, twin(), cx=-100, cy=0, tx=0, ty=0, temporal_valid=0)
     assert vector == Vector(vx=-104, vy=0, confidence=0, periodic=1, period_dx=8, period_dy=0,
                             x=0, y=0, direction=0)
 
 
 def test_scene_cut_with_temporal_prediction():
     # D(68) = 104 and D(76) = 96 from (0, 0), so 76 wins by 8
-    vector = run(Validator(), 0, 0, twin(), cx=-100, cy=0, tx=0, ty=0, temporal_valid=1)
+    vector = run(Validator(12), 0, 0, twin(), cx=-100, cy=0, tx=0, ty=0, temporal_valid=1)
     assert vector == Vector(vx=-96, vy=0, confidence=0, periodic=1, period_dx=8, period_dy=0,
                             x=0, y=0, direction=0)
 
@@ -346,8 +347,8 @@ def test_per_thresh_boundary():
         sads[16 * r + 15] += 128
     # only the pairs (r, 15) and (r, 7) of offset (0, 8) differ, by 8 each: 64 / 64 = 1
     assert best_offset(offset_means(sads, 12)) == (10, 1)
-    assert run(Validator(), 0, 0, sads, Config(per_thresh=1)).periodic == 1
-    assert run(Validator(), 0, 0, sads, Config(per_thresh=0)).periodic == 0
+    assert run(Validator(12), 0, 0, sads, Config(per_thresh=1)).periodic == 1
+    assert run(Validator(12), 0, 0, sads, Config(per_thresh=0)).periodic == 0
 
 
 def test_margin_boundary():

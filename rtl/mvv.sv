@@ -4,7 +4,7 @@
 // (ring minimum, resolver). The decision returns one vector word per surface and keeps
 // it in the line buffer for the next block row. Control registers sit on fab_clk.
 module mvv #(
-  parameter int N_OFFSETS = 12
+  parameter int N_OFFSETS = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

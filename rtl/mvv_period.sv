@@ -3,7 +3,7 @@
 // older rows from the history, and a row 0 restarts every sum. After row 7 each sum is divided
 // by its pair count with a constant reciprocal, and the smallest mean wins, lower index first.
 module mvv_period #(
-  parameter int N_OFFSETS = 12
+  parameter int N_OFFSETS = 8
 ) (
   input  logic         clk,
   input  logic         rst,
