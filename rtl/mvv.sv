@@ -241,9 +241,11 @@ module mvv #(
     .per_mean   (per_mean)
   );
 
-  // Second-pass sequencing: the line buffer is read one cycle after the grant and the
-  // context is latched by the second pass six cycles after it
-  logic       grant_q;
+  // Second-pass sequencing: port A of the context is registered from one cycle after the
+  // grant, the line buffer is read two cycles after it, and the second pass takes both six
+  // cycles after it
+  logic       line_read;
+  logic       read_a_enable;
   logic [5:0] grant_delay;
   logic [3:0] pass_id;
   logic       p2_load;
@@ -268,7 +270,8 @@ module mvv #(
     end
   end
 
-  assign grant_q = grant_delay[0];
+  assign read_a_enable = |grant_delay[4:0];
+  assign line_read = grant_delay[1];
   assign p2_load = grant_delay[5];
 
   // Context queue
@@ -306,6 +309,7 @@ module mvv #(
     .per_offset     (per_offset),
     .per_mean       (per_mean),
     .read_id_a      (pass_id),
+    .read_a_enable  (read_a_enable),
     .read_id_b      (read_id_b),
     .a_header       (a_header),
     .a_index        (a_index),
@@ -362,7 +366,7 @@ module mvv #(
     .rst             (rst),
     .scan_en         (scan_en),
     .cfg_width       (cfg_width),
-    .read_enable     (grant_q),
+    .read_enable     (line_read),
     .read_direction  (a_header[20]),
     .read_x          (a_header[9:0]),
     .write_enable    (lb_write_enable),

@@ -1,8 +1,10 @@
 // Context queue, one entry per surface id, written in three parts at their own ids.
 // The header arrives with row 0, the first-pass result and the left prediction with p1_valid, and
 // the periodicity result with per_valid. Two combinational read ports serve the resolver (A) and
-// the decision (B). The left prediction is taken at p1_valid from the last surface of the same
-// direction whose first pass finished, and that surface then becomes the last one itself.
+// the decision (B). Port A is registered while read_a_enable is high, and a first-pass write to
+// the entry being read goes straight into that register. The left prediction is taken at p1_valid
+// from the last surface of the same direction whose first pass finished, and that surface then
+// becomes the last one itself.
 module mvv_context (
   input  logic        clk,
   input  logic        rst,
@@ -20,6 +22,7 @@ module mvv_context (
   input  logic [3:0]  per_offset,
   input  logic [11:0] per_mean,
   input  logic [3:0]  read_id_a,
+  input  logic        read_a_enable,
   input  logic [3:0]  read_id_b,
   output logic [63:0] a_header,
   output logic [6:0]  a_index,
@@ -257,16 +260,49 @@ module mvv_context (
     end
   end
 
+  logic [63:0] read_header;
+  logic [6:0]  read_index;
+  logic        read_left_present;
+  logic [21:0] read_left_vector;
+
   always_comb begin
-    a_header = '0;
-    a_index = '0;
-    a_left_present = 1'b0;
-    a_left_vector = '0;
+    read_header = '0;
+    read_index = '0;
+    read_left_present = 1'b0;
+    read_left_vector = '0;
     for (int i = 0; i < 16; i++) begin
-      a_header = a_header | (header[i] & {64{select_a[i]}});
-      a_index = a_index | (index[i] & {7{select_a[i]}});
-      a_left_present = a_left_present | (left_present[i] & select_a[i]);
-      a_left_vector = a_left_vector | (left_vector[i] & {22{select_a[i]}});
+      read_header = read_header | (header[i] & {64{select_a[i]}});
+      read_index = read_index | (index[i] & {7{select_a[i]}});
+      read_left_present = read_left_present | (left_present[i] & select_a[i]);
+      read_left_vector = read_left_vector | (left_vector[i] & {22{select_a[i]}});
+    end
+  end
+
+  // port A register
+  // The second pass takes port A one cycle after the first pass of the same surface may have
+  // written it, so that write bypasses the entry into the register.
+  logic port_a_clock;
+  logic bypass_a;
+
+  mvv_clock_gate port_a_gate (
+    .clk       (clk),
+    .enable    (read_a_enable),
+    .scan_en   (scan_en),
+    .gated_clk (port_a_clock)
+  );
+
+  assign bypass_a = p1_valid & (p1_id == read_id_a);
+
+  always_ff @(posedge port_a_clock) begin
+    a_header <= read_header;
+    if (bypass_a) begin
+      a_index <= p1_index;
+      a_left_present <= neighbour_present;
+      a_left_vector <= neighbour_vector;
+    end else begin
+      a_index <= read_index;
+      a_left_present <= read_left_present;
+      a_left_vector <= read_left_vector;
     end
   end
 

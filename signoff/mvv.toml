@@ -22,3 +22,68 @@ sdc = ["constraints/mvv_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mvv_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and stitched into eight chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from fab_clk to core_clk"
+
+# Port budgets in shift mode, the same as in func mode
+[[timing.port]]
+name = "sp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "vp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Scan ports, a fifth of the period each way
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 20]
+output_pct = [0, 20]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Clocks, resets and test controls: drivers only
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "fab_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "core_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_R"
