@@ -62,6 +62,7 @@
       "+test=workload",
       "+test=backpressure",
       "+test=periodic",
+      "+test=penalty",
       "+test=geometry",
       "+test=core_reset",
       "+test=fab_reset",
