@@ -1,29 +1,72 @@
-# Physical flow
+# mvv: bench, flow and sign-off
 #
-# Each stage keeps its database in $(FLOW_WORK)/results, so a later stage
-# restarts from the last one built.
+# Each flow stage keeps its database in $(FLOW_RESULTS). A stage runs again
+# when the content of its inputs changes (scripts/stage.py), and every later
+# stage then follows.
 
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_THREADS ?= 8
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mvv/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/mvv/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
        NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+STAGE = python3 scripts/stage.py
+SIGNOFF_THREADS ?= 8
 
-.PHONY: synth floorplan place cts route finish flow-clean check-floorplan layout-image early
+SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/*.sdc) flow/config.mk flow/scan_swap.tcl
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_north.csv flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl
+CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_INPUTS =
+FINISH_INPUTS = flow/layer_rc.tcl
+
+.PHONY: test model-test bench-check flow-check synth floorplan place cts route finish \
+        check-floorplan early congestion pins-check layout-image views signoff flow-clean
+
+# The README's test command, which CI runs
+test: model-test bench-check flow-check
+
+model-test:
+	python3 -m pytest -q model
+
+bench-check:
+	signoff run signoff/mvv.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/ci
+
+flow-check: place check-floorplan early
 
 # Synthesis, then the scan flop swap on its database
-$(FLOW_RESULTS)/1_synth.scan: $(wildcard rtl/*.sv) flow/config.mk flow/scan_swap.tcl \
-                              $(wildcard constraints/*.sdc)
+synth:
+	$(STAGE) check synth $(FLOW_RESULTS) $(SYNTH_INPUTS)
 	$(ORFS) synth
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
-	touch $@
+	test -f $(FLOW_RESULTS)/1_synth.scan || { $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap && touch $(FLOW_RESULTS)/1_synth.scan; }
+	$(STAGE) write synth $(FLOW_RESULTS) $(SYNTH_INPUTS)
 
-synth: $(FLOW_RESULTS)/1_synth.scan
+floorplan: synth
+	$(STAGE) check floorplan $(FLOW_RESULTS) $(FLOORPLAN_INPUTS)
+	$(ORFS) floorplan
+	$(STAGE) write floorplan $(FLOW_RESULTS) $(FLOORPLAN_INPUTS)
 
-floorplan place cts route finish: $(FLOW_RESULTS)/1_synth.scan flow/pins_north.csv
-	$(ORFS) $@
+place: floorplan
+	$(STAGE) check place $(FLOW_RESULTS) $(PLACE_INPUTS)
+	$(ORFS) place
+	$(STAGE) write place $(FLOW_RESULTS) $(PLACE_INPUTS)
+
+cts: place
+	$(STAGE) check cts $(FLOW_RESULTS) $(CTS_INPUTS)
+	$(ORFS) cts
+	$(STAGE) write cts $(FLOW_RESULTS) $(CTS_INPUTS)
+
+route: cts
+	$(STAGE) check route $(FLOW_RESULTS) $(ROUTE_INPUTS)
+	$(ORFS) route
+	$(STAGE) write route $(FLOW_RESULTS) $(ROUTE_INPUTS)
+
+finish: route
+	$(STAGE) check finish $(FLOW_RESULTS) $(FINISH_INPUTS)
+	$(ORFS) finish
+	$(STAGE) write finish $(FLOW_RESULTS) $(FINISH_INPUTS)
 
 flow/pins_north.csv: scripts/make_pinlist.py
 	python3 scripts/make_pinlist.py $@
@@ -33,9 +76,13 @@ check-floorplan:
 	openroad -python -no_init -exit scripts/check_floorplan.py \
 	  --odb $(FLOW_RESULTS)/3_place.odb --config flow/config.mk --pins flow/pins_north.csv
 
-# Constraints and taps on the placed database
+# Constraints and taps of the placed database
 early:
-	signoff run signoff/mvv.toml --early $(FLOW_RESULTS)/3_place.odb
+	signoff run signoff/mvv.toml --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_THREADS) --out build/signoff/early
+
+# Requirement 6 on the global route
+congestion:
+	openroad -python -no_init -exit scripts/congestion.py --odb $(FLOW_RESULTS)/5_1_grt.odb
 
 # Placement picture, cells coloured by unit
 FLOW_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_*.lef \
@@ -43,7 +90,7 @@ FLOW_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_*.le
             $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
             $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
-layout-image: $(FLOW_RESULTS)/3_place.odb scripts/layout_image.py
+layout-image:
 	$(ORFS) 3_place.odb.def
 	klayout -zz -r scripts/layout_image.py -rd placed=$(FLOW_RESULTS)/3_place.odb.def \
 	  -rd image=$(FLOW_WORK)/place.png -rd lefs="$(FLOW_LEFS)"

@@ -65,6 +65,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export MVV_SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_TCL = $(MVV_FLOW_DIR)/scan_stitch.tcl
 
+# Clock tree
+export PRE_CTS_TCL = $(MVV_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(MVV_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_DISTANCE = 60
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
