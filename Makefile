@@ -97,3 +97,10 @@ layout-image:
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC
+VIEWS = build/views
+views: finish
+	MVV_CORNER=slow MVV_RESULTS=$(FLOW_RESULTS) MVV_VIEWS=$(VIEWS) openroad -no_init -exit scripts/write_views.tcl
+	MVV_CORNER=fast MVV_RESULTS=$(FLOW_RESULTS) MVV_VIEWS=$(VIEWS) openroad -no_init -exit scripts/write_views.tcl
+	cp flow/pins_north.csv $(VIEWS)/mvv_pins_north.csv

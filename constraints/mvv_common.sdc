@@ -27,7 +27,11 @@ set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hs
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without drivers, because
+# write_timing_model would count the driver into every arc.
+if {![info exists ::mvv_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 $surface_outputs
 set_load 10 $ahb_outputs
 set_load 5 [get_ports {scan_out[*]}]
