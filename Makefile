@@ -19,7 +19,7 @@ SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/*.sdc) flow/c
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_north.csv flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
-ROUTE_INPUTS =
+ROUTE_INPUTS = flow/config.mk
 FINISH_INPUTS = flow/layer_rc.tcl
 
 .PHONY: test model-test bench-check flow-check synth floorplan place cts route finish \
@@ -36,37 +36,33 @@ bench-check:
 
 flow-check: place check-floorplan early
 
-# Synthesis, then the scan flop swap on its database
+# Synthesis, then the scan flop swap on its database. The later stages call
+# ORFS's do- targets, which rebuild one stage and ignore file dates.
 synth:
-	$(STAGE) check synth $(FLOW_RESULTS) $(SYNTH_INPUTS)
-	$(ORFS) synth
-	test -f $(FLOW_RESULTS)/1_synth.scan || { $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap && touch $(FLOW_RESULTS)/1_synth.scan; }
-	$(STAGE) write synth $(FLOW_RESULTS) $(SYNTH_INPUTS)
+	@if $(STAGE) check synth $(FLOW_RESULTS) $(SYNTH_INPUTS); then echo "synth is up to date"; else \
+	  $(ORFS) synth && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap && \
+	  $(STAGE) write synth $(FLOW_RESULTS) $(SYNTH_INPUTS); fi
 
 floorplan: synth
-	$(STAGE) check floorplan $(FLOW_RESULTS) $(FLOORPLAN_INPUTS)
-	$(ORFS) floorplan
-	$(STAGE) write floorplan $(FLOW_RESULTS) $(FLOORPLAN_INPUTS)
+	@if $(STAGE) check floorplan $(FLOW_RESULTS) $(FLOORPLAN_INPUTS); then echo "floorplan is up to date"; else \
+	  $(ORFS) do-floorplan && $(STAGE) write floorplan $(FLOW_RESULTS) $(FLOORPLAN_INPUTS); fi
 
 place: floorplan
-	$(STAGE) check place $(FLOW_RESULTS) $(PLACE_INPUTS)
-	$(ORFS) place
-	$(STAGE) write place $(FLOW_RESULTS) $(PLACE_INPUTS)
+	@if $(STAGE) check place $(FLOW_RESULTS) $(PLACE_INPUTS); then echo "place is up to date"; else \
+	  $(ORFS) do-place && $(STAGE) write place $(FLOW_RESULTS) $(PLACE_INPUTS); fi
 
 cts: place
-	$(STAGE) check cts $(FLOW_RESULTS) $(CTS_INPUTS)
-	$(ORFS) cts
-	$(STAGE) write cts $(FLOW_RESULTS) $(CTS_INPUTS)
+	@if $(STAGE) check cts $(FLOW_RESULTS) $(CTS_INPUTS); then echo "cts is up to date"; else \
+	  $(ORFS) do-cts && $(STAGE) write cts $(FLOW_RESULTS) $(CTS_INPUTS); fi
 
 route: cts
-	$(STAGE) check route $(FLOW_RESULTS) $(ROUTE_INPUTS)
-	$(ORFS) route
-	$(STAGE) write route $(FLOW_RESULTS) $(ROUTE_INPUTS)
+	@if $(STAGE) check route $(FLOW_RESULTS) $(ROUTE_INPUTS); then echo "route is up to date"; else \
+	  $(ORFS) do-route && $(STAGE) write route $(FLOW_RESULTS) $(ROUTE_INPUTS); fi
 
 finish: route
-	$(STAGE) check finish $(FLOW_RESULTS) $(FINISH_INPUTS)
-	$(ORFS) finish
-	$(STAGE) write finish $(FLOW_RESULTS) $(FINISH_INPUTS)
+	@if $(STAGE) check finish $(FLOW_RESULTS) $(FINISH_INPUTS); then echo "finish is up to date"; else \
+	  $(ORFS) do-finish && $(ORFS) do-gds && $(STAGE) write finish $(FLOW_RESULTS) $(FINISH_INPUTS); fi
 
 flow/pins_north.csv: scripts/make_pinlist.py
 	python3 scripts/make_pinlist.py $@

@@ -69,7 +69,9 @@ export POST_GLOBAL_PLACE_TCL = $(MVV_FLOW_DIR)/scan_stitch.tcl
 export PRE_CTS_TCL = $(MVV_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(MVV_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_DISTANCE = 60
+# Gated branches are balanced by level against the free ones: without it,
+# run03 clocked the ingest lane register 158 ps after the network behind it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -distance_between_buffers 60
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 

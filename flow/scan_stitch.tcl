@@ -39,6 +39,7 @@ proc mvv_loads {net} {
 # Scan flops with their clock domain and place
 set flops {}
 set domain_of {}
+set gate_of {}
 set place_of {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -48,6 +49,7 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   dict set domain_of $inst $root
+  dict set gate_of $inst [[[$inst findITerm CLK] getNet] getName]
   dict set place_of $inst [list [expr {([$box xMin] + [$box xMax]) / 2}] \
     [expr {([$box yMin] + [$box yMax]) / 2}]]
   lappend flops $inst
@@ -98,9 +100,11 @@ foreach inst $flops {
 }
 
 # Order: the fabric domain first, then the core in vertical strips of equal
-# size, each strip north along its west half and back south along its east
-# half, so both ends of a stretch lie near the south edge.
-proc mvv_strip_order {runs place_of strip_count} {
+# size. Inside a strip, the flops of one clock gate stay together, and the
+# gates follow each other north on even strips and south on odd ones. Chain
+# neighbours then mostly share a leaf of the clock tree, which keeps the skew
+# that shift-mode hold must absorb small.
+proc mvv_strip_order {runs place_of gate_of strip_count} {
   set by_x [lsort -integer -index 1 [lmap run $runs {
     list $run {*}[dict get $place_of [lindex $run 0]]
   }]]
@@ -109,11 +113,22 @@ proc mvv_strip_order {runs place_of strip_count} {
   for {set strip 0} {$strip < $strip_count} {incr strip} {
     set first [expr {$strip * $total / $strip_count}]
     set last [expr {($strip + 1) * $total / $strip_count - 1}]
-    set members [lrange $by_x $first $last]
-    set half [expr {[llength $members] / 2}]
-    set north [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 2 [lrange $members $half end]]
-    foreach entry [concat $north $south] { lappend ordered [lindex $entry 0] }
+    set groups [dict create]
+    foreach entry [lrange $by_x $first $last] {
+      dict lappend groups [dict get $gate_of [lindex $entry 0 0]] $entry
+    }
+    set keyed {}
+    dict for {gate members} $groups {
+      set sum 0
+      foreach entry $members { incr sum [lindex $entry 2] }
+      lappend keyed [list [expr {$sum / [llength $members]}] $members]
+    }
+    set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
+    foreach group [lsort -integer $direction -index 0 $keyed] {
+      foreach entry [lsort -integer $direction -index 2 [lindex $group 1]] {
+        lappend ordered [lindex $entry 0]
+      }
+    }
   }
   return $ordered
 }
@@ -127,8 +142,8 @@ foreach run $runs {
     lappend core_runs $run
   }
 }
-set sequence [concat [mvv_strip_order $fabric_runs $place_of 1] \
-  [mvv_strip_order $core_runs $place_of $chain_count]]
+set sequence [concat [mvv_strip_order $fabric_runs $place_of $gate_of 1] \
+  [mvv_strip_order $core_runs $place_of $gate_of $chain_count]]
 
 # Cut into chains of near-equal length at run boundaries
 set total [llength $flops]

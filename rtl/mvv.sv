@@ -249,16 +249,10 @@ module mvv #(
   logic [5:0] grant_delay;
   logic [3:0] pass_id;
   logic       p2_load;
-  logic       sequence_clk;
 
-  mvv_clock_gate u_sequence_gate (
-    .clk       (core_clk),
-    .enable    (grant | (|grant_delay) | rst),
-    .scan_en   (scan_en),
-    .gated_clk (sequence_clk)
-  );
-
-  always_ff @(posedge sequence_clk) begin
+  // These ten flops run on the free clock. The grant comes late in its cycle
+  // from the surface port, too late for a clock-gate enable.
+  always_ff @(posedge core_clk) begin
     if (rst) begin
       grant_delay <= '0;
       pass_id     <= '0;

@@ -1,8 +1,10 @@
 """Content stamps of the flow stages.
 
 A stage runs again when the content of its inputs changes, whatever their dates.
-`check` removes the stage's results and every later stage's when the stamp differs,
-so the ORFS make that follows rebuilds them; `write` records the stamp after a run.
+`check` exits 0 when the stage is up to date. Otherwise it removes the stage's results
+and every later stage's, and exits 1 so that the caller runs the stage. `write` records
+the stamp after a run. A later stage's stamp includes the earlier one, so a rebuilt
+stage rebuilds everything after it.
 """
 
 import hashlib
@@ -13,8 +15,9 @@ STAGES = ["synth", "floorplan", "place", "cts", "route", "finish"]
 PREFIXES = {"synth": "1_", "floorplan": "2_", "place": "3_", "cts": "4_", "route": "5_", "finish": "6_"}
 
 
-def digest(files):
+def digest(files, earlier):
     total = hashlib.sha256()
+    total.update(earlier.encode())
     for name in sorted(files):
         total.update(name.encode())
         total.update(pathlib.Path(name).read_bytes())
@@ -26,19 +29,25 @@ def main():
     files = sys.argv[4:]
     stamps = pathlib.Path(results) / "stamps"
     stamp = stamps / f"{stage}.sha256"
-    value = digest(files)
+    index = STAGES.index(stage)
+    earlier = ""
+    if index > 0:
+        previous = stamps / f"{STAGES[index - 1]}.sha256"
+        earlier = previous.read_text().strip() if previous.exists() else "missing"
+    value = digest(files, earlier)
     if action == "write":
         stamps.mkdir(parents=True, exist_ok=True)
         stamp.write_text(value + "\n")
-        return
+        return 0
     if stamp.exists() and stamp.read_text().strip() == value:
-        return
-    for later in STAGES[STAGES.index(stage):]:
+        return 0
+    for later in STAGES[index:]:
         for path in pathlib.Path(results).glob(PREFIXES[later] + "*"):
             path.unlink()
         (stamps / f"{later}.sha256").unlink(missing_ok=True)
     print(f"stage {stage}: inputs changed, rebuilding from here")
+    return 1
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
