@@ -78,7 +78,7 @@ First review
      - With WIDTH 4 and the latency reserve spent, block (1, y) reads the above-right word
        before block (3, y-1) has written it.
      - medium
-     - WIDTH is 8 to 960. The line buffer is read one cycle after the second-pass grant, and
+     - WIDTH is 8 to 960. The line buffer is read two cycles after the second-pass grant, and
        the entries carry their block row, so a stale entry is never taken as present.
      - ``geometry``
    * - R9

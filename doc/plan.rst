@@ -217,7 +217,7 @@ bank. Cycles count from the acceptance of row 0, at full rate with no back-press
      - lane register, SAD write of row r, history shift, first-pass units take row r
    * - 7
      - second-pass grant, as row 7 is accepted
-   * - 8
+   * - 9
      - line-buffer read of above and above-right
    * - 10 to 17
      - second-pass reads of the same bank
@@ -230,7 +230,26 @@ bank. Cycles count from the acceptance of row 0, at full rate with no back-press
    * - 18 or earlier
      - network result in the context queue
 
-The latency of the later stages, and the measured total, are in the section Latency below.
+The later stages, with the fixed latencies of the units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 17
+     - network result (eight cycles after row 7 reaches the lane register)
+   * - 25
+     - ring minimum final (six cycles after readback row 7)
+   * - 26
+     - resolver choice final (seven cycles after readback row 7)
+   * - 28
+     - decision pushes the vector into the output queue and writes the line buffer
+   * - 29
+     - ``vp_valid``
+
+The bench measures 29 cycles from the acceptance of row 0 to ``vp_valid`` in its workload
+run, which leaves 7 of the 36 cycles in reserve.
 
 The ring mask needs g, which is final one cycle before the second pass takes it, because the
 grant comes no earlier than the acceptance of row 7 and g is final five cycles after it. The
@@ -276,9 +295,11 @@ When a read and a write meet on one macro, the read goes first and the write wai
 After a core reset all four macros are cleared in 256 cycles, and ``sp_ready`` stays low until
 that is done.
 
-For example, with WIDTH 8 in forward order, block (3, 5) is read in cycle 8 of its surface,
-while the last write of row 4 that it needs (word 1, columns 2 and 3) came from block (3, 4),
-decided 5 x 8 = 40 cycles earlier.
+For example, with WIDTH 8 and one direction at full rate, block (x, y) starts 64 cycles after
+block (x, y - 1). The latest decision whose word it reads is that of block (x + 2, y - 1),
+which started 48 cycles earlier and pushed its vector in its own cycle 28. That word is
+written by cycle 32 of that block, 16 cycles before block (x, y) starts and 25 cycles before
+its line-buffer read in cycle 9.
 
 Control and crossings
 ---------------------
@@ -334,12 +355,58 @@ Every unit has full scan and clock gates. Scan is inserted after synthesis by
 holds both domains changes domain once, through a lockup latch, and no chain ends on a
 synchronizer's first stage.
 
+Size
+----
+
+The parameter ``N_OFFSETS`` moves the size most. The first synthesis at 12 offsets gave
+85,250 cells, with about 2,580 cells for each offset of the network and 32,238 for the
+resolver, whose 16 lanes form four L1 distances, a minimum, a LAMBDA product and a saturating
+add every cycle. We therefore set ``N_OFFSETS`` to 8, the value of 8 to 16 whose total comes
+nearest the estimate of 50,000 cells. The function is not cut and nothing is padded.
+
+.. list-table:: Synthesized cells at eight offsets (run02)
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Cells
+   * - ``mvv_period``
+     - 17,000 at 12 offsets
+     - 21,497
+   * - ``mvv_resolver``
+     - 11,000
+     - 32,424
+   * - ``mvv_minima``
+     - 6,000
+     - 7,288
+   * - ``mvv_history``
+     - 3,000
+     - 1,544
+   * - ``mvv_ingest``
+     - 1,500
+     - 2,747
+   * - ``mvv_context``, ``mvv_outq``
+     - 4,500
+     - 6,118 + 636
+   * - ``mvv_decision``, ``mvv_linebuf``
+     - 2,000
+     - 664 + 1,365
+   * - ``mvv_regs``, ``mvv_cdc``
+     - 2,500
+     - 547 + 902
+   * - total, with the six macros
+     - 50,000
+     - 76,003
+
 Floorplan
 ---------
 
-The core is sized from the first synthesis as (cell area + macro area) / 0.46, at 1.6:1 with
-the long edge north. The data flows from the north pins southward, and the macros sit on the
-south and east edges with their pin edges facing channels.
+The core is sized from the synthesized netlist as (cell area + macro area) / 0.46, at 1.6:1
+with the long edge north. With 11,344 um2 of cells and scan flops and 5,921 um2 of macros
+this gives 245.1 x 153.4 um. The 389 north pins then sit at a 0.624 um pitch on M5, and the
+108 south pins at 0.720 um between the west end and the first bank. The data flows from the
+north pins southward, and the macros sit on the south and east edges with their pin edges
+facing channels.
 
 .. code-block:: text
 
@@ -354,10 +421,11 @@ south and east edges with their pin edges facing channels.
     +------------------------------------------------------------------------------+
     south:  ahb_*, clocks, resets, scan (western third)
 
-The two 64x256 banks stand at the middle of the south edge, mirrored so that their pin edges
-face each other across a 12 um channel. Matching write-data pins then line up across the
-channel, and the readback register sits in it. The four 256x64 macros form two mirrored pairs
-in the south-east corner, forward below backward. The column above them holds only the
+The two 64x256 banks (33.25 x 46.8 um) stand at the middle of the south edge, mirrored so
+that their pin edges face each other across a 12 um channel. Matching write-data pins then line up across the
+channel, and the readback register sits in it. The four 256x64 macros (16.72 x 42.0 um) form
+two mirrored pairs in the south-east corner, forward (LB0, LB1) below backward (LB2, LB3),
+with a 10 um channel between the pin edges of each pair. The column above them holds only the
 decision, the output queue and the output registers. The context queue sits over SB1 beside
 the resolver. The south pins end before the first macro that is flush with the south edge.
 Macros are placed by query in ``flow/floorplan.tcl``, flush with the edges, on the placement
@@ -367,8 +435,11 @@ Power and routing
 -----------------
 
 Signals route on M2 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails, M5
-and M6 stripes, and M8 and M9 straps joined to M6 by via stacks, with a macro grid over the
-SRAMs' M4 pins. The static drop is at most 3% on each rail, with 3 mW for each 64x256 macro and
+and M6 stripes at a 5.4 um pitch, and M8 and M9 straps at a 21.6 um pitch, with a macro
+grid of M5 stripes over the SRAMs' M4 supply pins. pdngen joins M6 to M8 only through a
+crossing layer, so each M9 strap has an M7 strap of 0.544 um right under it. These sit on the
+M7 tracks that the via stacks would block anyway, and leave the other M7 tracks to signals.
+The M9 straps are the block's supply pins. The static drop is at most 3% on each rail, with 3 mW for each 64x256 macro and
 1 mW for each 256x64 macro (estimates).
 
 Timing budgets

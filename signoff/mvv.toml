@@ -87,3 +87,31 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_en"
 driver = "BUFx2_ASAP7_75t_R"
+
+# Activity for power: the steady window of the workload run
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
+# Crossings between fab_clk and core_clk
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ahb_hresetn"]
+modes = ["func"]
+reason = "both resets are asynchronous pins, synchronized on both edges by mvv_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ahb_hresetn"]
+modes = ["shift"]
+reason = "with test_mode high the reset pins drive the reset nets through the bypass mux, under the tester's control"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request_q*", "u_cdc.error_ack_q*", "u_cdc.acknowledge_q*", "u_cdc.cfg_valid_q*", "u_cdc.error_level_q*", "u_cdc.ready_level_q*", "u_cdc.idle_level_q*", "u_cdc.count_gray_q*"]
+reason = "handshake levels, status levels and the Gray-coded vector count, each through mvv_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.transfer_q*"]
+reason = "the register set is held while the request is high, and the core takes it only on its synchronized request"
