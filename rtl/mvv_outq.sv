@@ -53,18 +53,13 @@ module mvv_outq (
   assign slot_count_next = slot_count + {1'b0, to_slot} - {1'b0, from_slot};
   assign read_slot_next  = from_slot ? {read_slot[1:0], read_slot[2]} : read_slot;
 
-  logic control_clk;
-
-  mvv_clock_gate u_control_gate (
-    .clk       (clk),
-    .enable    (rst | reserve | push | pop),
-    .scan_en   (scan_en),
-    .gated_clk (control_clk)
-  );
+  // The control flops run on the free clock. reserve and pop arrive late in
+  // the cycle from the surface and vector ports, too late for a clock-gate
+  // enable. The 64-bit entries stay gated.
 
   // source is one-hot: bits 0 to 2 pick a slot for the next output load, bit 3 the push.
   // It is its own register so the 64-bit select fanout starts at a flop.
-  always_ff @(posedge control_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       output_valid <= 1'b0;
       slot_count   <= '0;
