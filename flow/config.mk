@@ -75,6 +75,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -di
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
+# ASAP7 has no antenna rules and no diode cell, and repair_antennas then ran
+# for over 15 minutes in run03's global route without a result to act on.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
