@@ -20,7 +20,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_no
 PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_INPUTS = flow/config.mk
-FINISH_INPUTS = flow/layer_rc.tcl
+FINISH_INPUTS = flow/final_pre.tcl
 
 .PHONY: test model-test bench-check flow-check synth floorplan place cts route finish \
         check-floorplan early congestion pins-check layout-image views signoff flow-clean

@@ -84,5 +84,5 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Final report needs resistance on the strap layers
-export PRE_FINAL_REPORT_TCL = $(MVV_FLOW_DIR)/layer_rc.tcl
+# Final database: strap resistance and net names
+export PRE_FINAL_REPORT_TCL = $(MVV_FLOW_DIR)/final_pre.tcl
