@@ -23,7 +23,7 @@ ROUTE_INPUTS = flow/config.mk
 FINISH_INPUTS = flow/final_pre.tcl
 
 .PHONY: test model-test bench-check flow-check synth floorplan place cts route finish \
-        check-floorplan early congestion pins-check layout-image views signoff flow-clean
+        check-floorplan early congestion own-checks layout-image views signoff flow-clean
 
 # The README's test command, which CI runs
 test: model-test bench-check flow-check
@@ -93,6 +93,19 @@ layout-image:
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+# Our own checks of the targets that signoff does not measure
+own-checks:
+	openroad -python -no_init -exit scripts/congestion.py --odb $(FLOW_RESULTS)/5_1_grt.odb
+	openroad -no_init -exit -db $(FLOW_RESULTS)/6_final.odb scripts/check_pins.tcl
+	openroad -python -no_init -exit scripts/check_vt.py --odb $(FLOW_RESULTS)/6_final.odb
+	scripts/scan_shift_sim.sh --report $(FLOW_WORK)/reports/asap7/mvv/base/scan_chains.txt $(FLOW_RESULTS)/6_final.odb
+	python3 scripts/xprop_sim.py
+
+# Everything from a clean checkout to GDS, the views, the sign-off run and our checks
+signoff: finish views
+	signoff run signoff/mvv.toml -j $(SIGNOFF_THREADS) --out build/signoff/mvv; \
+	  verdict=$$?; $(MAKE) own-checks; checks=$$?; exit $$((verdict || checks))
 
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC
 VIEWS = build/views

@@ -2,10 +2,14 @@ include = "signoff/mvv.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's work folder; a run kept elsewhere is judged with -D work=NAME
+[vars]
+work = "flow"
+
 [files]
-synth = "build/flow/results/asap7/mvv/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mvv/base/6_final.odb"
-gds = "build/flow/results/asap7/mvv/base/6_final.gds"
+synth = "build/$work/results/asap7/mvv/base/1_2_yosys.v"
+odb = "build/$work/results/asap7/mvv/base/6_final.odb"
+gds = "build/$work/results/asap7/mvv/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
