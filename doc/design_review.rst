@@ -160,3 +160,30 @@ Second review
      - medium
      - WIDTH is 8 to 960. A write of 7 is rejected with CONFIG_ERR.
      - ``regs``, ``geometry``
+
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The planned grid joins the M8 and M9 straps to M6 by via stacks, but pdngen builds no
+       stack from M6 to M8 without straps on M7 (PDN-0179), so the upper grid would float.
+     - medium
+     - Each M9 strap has a 0.544 um M7 strap right under it, on the M7 tracks that the via
+       stack would block anyway. M7 keeps its other tracks for signals.
+     - sign-off checks grid and ir
+   * - L2
+     - Clock-gate enables that take the second-pass grant (the top's sequencer, the output
+       queue's control) see ``sp_sof`` late in the cycle, and the gate's clock comes before
+       the registers' mean arrival, so the gating check failed by 38 ps after the tree.
+     - medium
+     - Those few control flops run on the free clock. Wide data registers stay gated.
+     - runs run03 to run05
