@@ -1,10 +1,15 @@
-"""Global-route overflow and share of GCells above 90% usage, read from a routed database."""
+"""Global-route overflow and share of GCells above 90% usage, read from a routed database.
+
+A GCell's usage is its routing demand over its capacity summed over M2 to M7, as in
+OpenROAD's routing congestion map with all layers shown. The worse of the horizontal and
+vertical layers, and each layer alone, are printed beside it. With --busy 0.5 on run05's
+5_1_grt.odb the check fails, as it must on a crowded grid.
+"""
 
 import argparse
 import sys
 
 import odb
-import openroad
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
@@ -13,10 +18,10 @@ parser.add_argument("--busy", type=float, default=0.9)
 parser.add_argument("--top-layer", default="M7")
 arguments = parser.parse_args()
 
-design = openroad.Design(openroad.Tech())
-design.readDb(arguments.odb)
-block = design.getBlock()
-tech = block.getTech()
+database = odb.dbDatabase.create()
+odb.read_db(database, arguments.odb)
+block = database.getChip().getBlock()
+tech = database.getTech()
 
 grid = block.getGCellGrid()
 if grid is None:
@@ -24,29 +29,42 @@ if grid is None:
 
 columns = len(grid.getGridX())
 rows = len(grid.getGridY())
-routing_layers = [layer for layer in tech.getLayers()
-                  if layer.getType() == "ROUTING" and 2 <= layer.getRoutingLevel()
-                  <= tech.findLayer(arguments.top_layer).getRoutingLevel()]
+top_level = tech.findLayer(arguments.top_layer).getRoutingLevel()
+layers = [layer for layer in tech.getLayers()
+          if layer.getType() == "ROUTING" and 2 <= layer.getRoutingLevel() <= top_level]
 
-# A GCell counts as busy when any of its layers is above the share
-gcells = 0
-busy = 0
+
+def ratio(usage, capacity):
+    if capacity == 0:
+        return 1.0 if usage > 0 else 0.0
+    return usage / capacity
+
+
+gcells = columns * rows
 overflow = 0
+busy = 0
+busy_direction = 0
+busy_layer = {layer.getName(): 0 for layer in layers}
 capacity_seen = 0
 for column in range(columns):
     for row in range(rows):
-        gcells += 1
-        worst = 0.0
-        for layer in routing_layers:
+        total = [0, 0]
+        by_direction = {"HORIZONTAL": [0, 0], "VERTICAL": [0, 0]}
+        for layer in layers:
             capacity = grid.getCapacity(layer, column, row)
             usage = grid.getUsage(layer, column, row)
             capacity_seen += capacity
-            if usage > capacity:
-                overflow += usage - capacity
-            if capacity > 0:
-                worst = max(worst, usage / capacity)
-        if worst > arguments.busy:
+            overflow += max(0, usage - capacity)
+            total[0] += usage
+            total[1] += capacity
+            by_direction[layer.getDirection()][0] += usage
+            by_direction[layer.getDirection()][1] += capacity
+            if ratio(usage, capacity) > arguments.busy:
+                busy_layer[layer.getName()] += 1
+        if ratio(*total) > arguments.busy:
             busy += 1
+        if max(ratio(*pair) for pair in by_direction.values()) > arguments.busy:
+            busy_direction += 1
 
 if capacity_seen == 0:
     sys.exit(f"CONGESTION CHECK FAILED: the GCell grid of {arguments.odb} holds no capacity data")
@@ -55,6 +73,9 @@ share = 100.0 * busy / gcells
 print(f"gcells {gcells} ({columns} x {rows}), layers M2..{arguments.top_layer}")
 print(f"overflow {overflow}")
 print(f"gcells above {100 * arguments.busy:.0f}% usage: {busy} ({share:.2f}%)")
+print(f"  in the worse direction: {100.0 * busy_direction / gcells:.2f}%")
+for name, count in busy_layer.items():
+    print(f"  on {name} alone: {100.0 * count / gcells:.2f}%")
 if overflow > 0 or share > arguments.limit_pct:
     print("CONGESTION CHECK FAILED")
     sys.exit(1)
