@@ -19,7 +19,7 @@ SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/*.sdc) flow/c
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_north.csv flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
-ROUTE_INPUTS = flow/config.mk
+ROUTE_INPUTS = flow/fastroute.tcl
 FINISH_INPUTS = flow/final_pre.tcl
 
 .PHONY: test model-test bench-check flow-check synth floorplan place cts route finish \

@@ -80,6 +80,9 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# Global route resources, per layer
+export PRE_GLOBAL_ROUTE_TCL = $(MVV_FLOW_DIR)/fastroute.tcl
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -39,9 +39,56 @@ corner. Overflow is the global route's total. Area is the synthesized standard-c
      - 76,003
      - 16,443
 
+   * - ``run03``
+     - b71a758 RTL, 1e635fb hooks
+     - clock tree, global route (stopped in antenna repair)
+     - -21.1 after global route
+     - -1,220 (flow estimate)
+     - -114 after the tree, met after global route
+     - 0
+     - not run
+     - 76,003
+     - 16,443
+   * - ``run04``
+     - d52adf4
+     - global route (stopped in antenna repair)
+     - 0.0 after global route
+     - 0
+     - met at the 15 ps margin
+     - 0
+     - not run
+     - 76,003
+     - 16,443
+   * - ``run05``
+     - dd9a150 RTL, 6bb6f56 flow
+     - detailed route, iteration 1 at the session's end
+     - +0.8 after global route
+     - 0
+     - met at the 15 ps margin
+     - 0
+     - 30,354 router markers after iteration 0
+     - 75,103
+     - 16,343
+
+   * - ``run06``
+     - run05's tree, flow of this commit
+     - global route only, no repair
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 75,103
+     - 16,343
+
 Records
 -------
 
 * ``run01.rst``: first synthesis and placement, which set ``N_OFFSETS`` and moved the
   context read port behind a register.
 * ``run02.rst``: placement at eight offsets.
+* ``run03.rst``: first clock tree and global route, which found the skew of the gated
+  branches and the late clock-gate enables.
+* ``run04.rst``: the level-balanced tree.
+* ``run05.rst``: the candidate for sign-off, through global route and into detailed route.
+* ``run06.rst``: per-layer global route adjustments, judged at global route.

@@ -44,3 +44,27 @@ The figure that the requirement binds is the GCell's demand over its capacity on
 layers together, 0.40%. Taken one direction at a time, 5.53% of the GCells are above 90%,
 mostly on M2, where the cells' pins and the rails take most of the capacity of a 0.57 um
 GCell. We report both.
+
+Detailed route
+--------------
+
+The router's first pass took 45 minutes on 6 threads and 29 GB, and ended with 30,354
+markers::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    297      0    146      0     12      0      0      0
+    EOL                  0      0   1702      0    276      0    159      0     12      0      1      0      0
+    Metal Spacing      192      0    793      0   1564      0    419      0     84      0     13      0      0
+    Recheck             24      0   5264      0   3299      0    753      0    115      0     19      0      1
+    Short                0      2   3217    105    655     15    398     13     58      3     24      3      0
+    eolKeepOut           0      0   8919      0    990      0    753      0     51      0      3      0      0
+
+Two thirds of them are on M2, and the wire lengths show why: M2 to M4 carry 506 mm of the
+574 mm, M5 and M6 carry 66 mm and M7 2 mm. The global router's flat 0.25 adjustment on every
+layer let it fill M2 next to the pins, where a 0.57 um GCell has 15 tracks and the cells'
+pins, the rails and the vias to them take most of them. ``flow/fastroute.tcl`` gives M2, M3
+and M4 less of their capacity and M5 to M7 more.
+
+The run was still in the router's second pass (16,327 markers at 70% of it) when the session
+ended, so it has no final database. Nothing after detailed routing (fill, GDS, the whole
+sign-off run, the views) has run on it.
