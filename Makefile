@@ -18,7 +18,7 @@ SIGNOFF_THREADS ?= 8
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/*.sdc) flow/config.mk flow/scan_swap.tcl
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_north.csv flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl
-CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/cts_ports.tcl
 ROUTE_INPUTS = flow/fastroute.tcl
 FINISH_INPUTS = flow/final_pre.tcl
 
@@ -96,11 +96,19 @@ flow-clean:
 
 # Our own checks of the targets that signoff does not measure
 own-checks:
-	openroad -python -no_init -exit scripts/congestion.py --odb $(FLOW_RESULTS)/5_1_grt.odb
-	openroad -no_init -exit -db $(FLOW_RESULTS)/6_final.odb scripts/check_pins.tcl
-	openroad -python -no_init -exit scripts/check_vt.py --odb $(FLOW_RESULTS)/6_final.odb
-	scripts/scan_shift_sim.sh --report $(FLOW_WORK)/reports/asap7/mvv/base/scan_chains.txt $(FLOW_RESULTS)/6_final.odb
-	python3 scripts/xprop_sim.py
+	@failed=0; \
+	openroad -python -no_init -exit scripts/congestion.py --odb $(FLOW_RESULTS)/5_1_grt.odb || failed=1; \
+	openroad -no_init -exit -db $(FLOW_RESULTS)/6_final.odb scripts/check_pins.tcl || failed=1; \
+	openroad -python -no_init -exit scripts/check_vt.py --odb $(FLOW_RESULTS)/6_final.odb --max-utilization 52 || failed=1; \
+	MVV_ODB=$(FLOW_RESULTS)/6_final.odb MVV_SDC=constraints/mvv_func.sdc MVV_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  MVV_CORNER=slow MVV_MAX_SKEW_PS="core_clk 75 fab_clk 50" MVV_MAX_INSERTION_PS="core_clk 500 fab_clk 300" \
+	  openroad -no_init -exit scripts/check_clock.tcl || failed=1; \
+	MVV_ODB=$(FLOW_RESULTS)/6_final.odb MVV_SDC=constraints/mvv_func.sdc MVV_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  MVV_CORNER=fast MVV_MAX_SKEW_PS="core_clk 60 fab_clk 40" MVV_MAX_INSERTION_PS="core_clk 300 fab_clk 180" \
+	  openroad -no_init -exit scripts/check_clock.tcl || failed=1; \
+	scripts/scan_shift_sim.sh --report $(FLOW_WORK)/reports/asap7/mvv/base/scan_chains.txt $(FLOW_RESULTS)/6_final.odb || failed=1; \
+	python3 scripts/xprop_sim.py || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "OWN CHECKS FAILED"; exit 1; fi; echo "OWN CHECKS PASSED"
 
 # Everything from a clean checkout to GDS, the views, the sign-off run and our checks
 signoff: finish views

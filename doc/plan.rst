@@ -431,6 +431,10 @@ the resolver. The south pins end before the first macro that is flush with the s
 Macros are placed by query in ``flow/floorplan.tcl``, flush with the edges, on the placement
 grid.
 
+The final database must stay at or below 52% utilization (cells and macros over the core
+area). That leaves 6 points over the 46% start, or 13% more cell area, for taps, the clock
+tree and timing repair.
+
 Power and routing
 -----------------
 
@@ -466,7 +470,41 @@ A core stage has 889 ps. Setup uncertainty takes 27 ps, the scan mux about 20 ps
 about 40 ps on a 600 ps path, which leaves some 200 ps for wires and the clock tree. The SRAM
 read path is 218 x 1.1 = 240 ps to the macro pin, so the readback register sits next to the
 banks in their channel. Port budgets count from the mean clock arrival at the port registers,
-whose arrivals must stay within 30 ps of their mean.
+whose arrivals must stay within 30 ps of their mean. The tree builder balances by level, so
+after it ``flow/cts_ports.tcl`` takes any group of port registers that lies more than 25 ps
+from the mean to a node of the free-running tree whose arrival fits. A gated group moves by
+its clock gate's clock pin, and a free-running register by its own clock pin.
+
+The clock tree gets half of those 200 ps and the wires the other half. The tree spends its
+share on skew and on the 5% derate of the branches that a launching and a capturing register
+do not share. Between two units that unshared part is about half the insertion delay, so a
+500 ps tree costs 0.1 x 250 = 25 ps of derate and leaves 75 ps for skew. ``fab_clk`` has
+2.0 ns and room to spare, so its limits follow from the size of its tree instead. At the fast
+corner the cells speed up more than the wires, and the limits scale by about 0.8 for skew and
+0.6 for insertion, as the tree does between the corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Skew, slow
+     - Insertion, slow
+     - Skew, fast
+     - Insertion, fast
+   * - ``core_clk``
+     - 75 ps
+     - 500 ps
+     - 60 ps
+     - 300 ps
+   * - ``fab_clk``
+     - 50 ps
+     - 300 ps
+     - 40 ps
+     - 180 ps
+
+Both figures cover every flop and latch of a clock, leaving out clock gates and SRAMs, with
+the late arrival of the active edge at the slow corner and the early one at the fast corner.
+``scripts/check_clock.tcl`` measures them with one corner loaded, on the routed parasitics.
 
 LVT is the base threshold voltage for flops and clock buffers. SLVT is used only where a path
 needs it, for at most 25% of the cells.

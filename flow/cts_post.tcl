@@ -65,6 +65,8 @@ foreach entry $mvv_sram_clocks {
 # it is built
 set ::clock_tree_built 1
 read_sdc $::env(MVV_SDC_FILE)
+source $::env(MVV_FLOW_DIR)/cts_ports.tcl
+read_sdc $::env(MVV_SDC_FILE)
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """SLVT share of the placed standard cells of an mvv database, and its utilization.
 
-Run inside OpenROAD: openroad -python -no_init -exit scripts/check_vt.py --odb DATABASE [--limit 25]
+Run inside OpenROAD:
+    openroad -python -no_init -exit scripts/check_vt.py --odb DATABASE [--limit 25] [--max-utilization PERCENT]
 """
 
 import argparse
@@ -19,7 +20,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--limit", type=float, default=25.0, help="largest SLVT share in percent")
+    parser.add_argument("--max-utilization", type=float, help="largest utilization in percent")
     options = parser.parse_args()
+    if options.max_utilization is not None and not 0 < options.max_utilization <= 100:
+        parser.error(f"--max-utilization {options.max_utilization:g} must be above 0 and at most 100")
 
     database = odb.dbDatabase.create()
     odb.read_db(database, options.odb)
@@ -42,9 +46,13 @@ def main():
     core = block.getCoreArea()
     utilization = 100.0 * used_area / (core.dx() * core.dy())
     share = 100.0 * slvt / cells if cells else 0.0
-    print(f"utilization {utilization:.1f}% (cells and macros over the core area)")
+    if options.max_utilization is None:
+        print(f"utilization {utilization:.1f}% (cells and macros over the core area)")
+    else:
+        print(f"utilization {utilization:.1f}% (cells and macros over the core area, limit {options.max_utilization:g}%)")
     print(f"SLVT {slvt} of {cells} standard cells, {share:.1f}% (limit {options.limit:g}%)")
-    if cells == 0 or share > options.limit:
+    over_utilization = options.max_utilization is not None and utilization > options.max_utilization
+    if cells == 0 or share > options.limit or over_utilization:
         print("VT CHECK FAILED")
         sys.exit(1)
     print("VT CHECK PASSED")
