@@ -23,7 +23,7 @@ ROUTE_INPUTS = flow/fastroute.tcl
 FINISH_INPUTS = flow/final_pre.tcl
 
 .PHONY: test model-test bench-check flow-check synth floorplan place cts route finish \
-        check-floorplan early congestion own-checks layout-image views signoff flow-clean
+        check-floorplan early congestion own-checks layout-image routed-image views signoff flow-clean
 
 # The README's test command, which CI runs
 test: model-test bench-check flow-check
@@ -90,6 +90,10 @@ layout-image:
 	$(ORFS) 3_place.odb.def
 	klayout -zz -r scripts/layout_image.py -rd placed=$(FLOW_RESULTS)/3_place.odb.def \
 	  -rd image=$(FLOW_WORK)/place.png -rd lefs="$(FLOW_LEFS)"
+
+routed-image:
+	klayout -zz -r scripts/routed_image.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd image=$(FLOW_WORK)/routed.png -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

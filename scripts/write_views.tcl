@@ -10,14 +10,13 @@ set views $::env(MVV_VIEWS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $views
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] { read_lef $lef }
-read_lef $platform/lef/fakeram7_64x256.lef
-read_lef $platform/lef/fakeram_256x64.lef
-
 set corner_tag [dict get {slow SS fast FF} $corner]
-foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${corner_tag}_nldm_*.lib*] { read_liberty $lib }
-foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner_tag}_nldm_*.lib*] { read_liberty $lib }
+foreach family {AO INVBUF OA SEQ SIMPLE} {
+  foreach threshold {LVT SLVT} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${threshold}_${corner_tag}_nldm_*.lib*] 0]
+  }
+}
+read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner_tag}_nldm_*.lib*] 0]
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 
