@@ -21,8 +21,11 @@ PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/cts_ports.tcl
 ROUTE_INPUTS = flow/fastroute.tcl
 FINISH_INPUTS = flow/final_pre.tcl
+ECO_INPUTS = flow/eco.tcl
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/mvv/eco
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/mvv/eco
 
-.PHONY: test model-test bench-check flow-check synth floorplan place cts route finish \
+.PHONY: test model-test bench-check flow-check synth floorplan place cts route finish eco \
         check-floorplan early congestion own-checks layout-image routed-image views signoff flow-clean
 
 # The README's test command, which CI runs
@@ -63,6 +66,19 @@ route: cts
 finish: route
 	@if $(STAGE) check finish $(FLOW_RESULTS) $(FINISH_INPUTS); then echo "finish is up to date"; else \
 	  $(ORFS) do-finish && $(ORFS) do-gds && $(STAGE) write finish $(FLOW_RESULTS) $(FINISH_INPUTS); fi
+
+# ECO on the routed database, written as the eco flow variant: its own final
+# report and GDS follow
+eco: finish
+	@if $(STAGE) check eco $(FLOW_RESULTS) $(ECO_INPUTS); then echo "eco is up to date"; else \
+	  mkdir -p $(ECO_RESULTS) && \
+	  cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb && \
+	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc && \
+	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+	  $(STAGE) write eco $(FLOW_RESULTS) $(ECO_INPUTS); fi
 
 flow/pins_north.csv: scripts/make_pinlist.py
 	python3 scripts/make_pinlist.py $@

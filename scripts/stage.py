@@ -4,14 +4,16 @@ A stage runs again when the content of its inputs changes, whatever their dates.
 `check` exits 0 when the stage is up to date. Otherwise it removes the stage's results
 and every later stage's, and exits 1 so that the caller runs the stage. `write` records
 the stamp after a run. A later stage's stamp includes the earlier one, so a rebuilt
-stage rebuilds everything after it.
+stage rebuilds everything after it. The eco stage keeps its results in the flow variant
+`eco` beside the base results, and its stamp with theirs.
 """
 
 import hashlib
 import pathlib
+import shutil
 import sys
 
-STAGES = ["synth", "floorplan", "place", "cts", "route", "finish"]
+STAGES = ["synth", "floorplan", "place", "cts", "route", "finish", "eco"]
 PREFIXES = {"synth": "1_", "floorplan": "2_", "place": "3_", "cts": "4_", "route": "5_", "finish": "6_"}
 
 
@@ -42,8 +44,11 @@ def main():
     if stamp.exists() and stamp.read_text().strip() == value:
         return 0
     for later in STAGES[index:]:
-        for path in pathlib.Path(results).glob(PREFIXES[later] + "*"):
-            path.unlink()
+        if later == "eco":
+            shutil.rmtree(pathlib.Path(results).parent / "eco", ignore_errors=True)
+        else:
+            for path in pathlib.Path(results).glob(PREFIXES[later] + "*"):
+                path.unlink()
         (stamps / f"{later}.sha256").unlink(missing_ok=True)
     print(f"stage {stage}: inputs changed, rebuilding from here")
     return 1

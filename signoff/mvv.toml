@@ -38,6 +38,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from fab_clk to core_clk"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[0] tells SEQ from NONSEQ; every register access is a single zero-wait transfer, so both are taken alike on htrans[1]"
+
 # Port budgets in shift mode, the same as in func mode
 [[timing.port]]
 name = "sp_*"
@@ -112,7 +117,7 @@ reason = "with test_mode high the reset pins drive the reset nets through the by
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.request_q*", "u_cdc.error_ack_q*", "u_cdc.acknowledge_q*", "u_cdc.cfg_valid_q*", "u_cdc.error_level_q*", "u_cdc.ready_level_q*", "u_cdc.idle_level_q*", "u_cdc.count_gray_q*"]
+from = ["u_cdc.request_q*", "u_cdc.error_ack_q*", "u_cdc.acknowledge_q*", "u_cdc.cfg_valid", "u_cdc.error_level_q*", "u_cdc.ready_level_q*", "u_cdc.idle_level_q*", "u_cdc.count_gray_q*"]
 reason = "handshake levels, status levels and the Gray-coded vector count, each through mvv_sync"
 
 [[crossing]]

@@ -10,10 +10,14 @@ built with OpenROAD-flow-scripts and our own hooks.
 
 ![Placement of run02: network west, resolver over the banks, line buffers south-east](runs/place_run02.png)
 
-**Status: not signed off.** RTL, bench, model, constraints and the flow through global
-route meet their targets. The candidate run (run05) was in detailed routing when this was
-written, so there is no routed database, GDS or whole sign-off run yet. The open items are
-listed below.
+**Status: not signed off.** run08 (commit 3624ad8) went from a clean build through
+detailed routing (0 router violations) to GDS, and the whole `signoff run` gave SIGNOFF FAIL
+with 22 checks passed and six failed: rtl, structure, crossings, ir, slack and electrical.
+structure and crossings failed on configuration names, which this commit corrects. The
+other misses stand in `signoff/pending` with their figures. Setup passed in both modes at
+every corner, as did clocks, DRC, LVS, routing and power (78.6 mW). `make eco` is a first
+ECO stage for the scan enable tree, port buffers and hold; its first try crashed in
+detailed routing and it has not produced a database yet.
 
 ## Targets and results
 
