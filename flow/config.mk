@@ -9,7 +9,7 @@ export MVV_FLOW_DIR = $(MVV_ROOT)/flow
 # Synthesis
 export VERILOG_FILES ?= $(sort $(wildcard $(MVV_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(MVV_ROOT)/constraints/mvv_func.sdc
+export SDC_FILE = $(MVV_ROOT)/constraints/mvv_flow.sdc
 export MVV_SDC_FILE = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 889
 export CORNER = WC
@@ -72,7 +72,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Gated branches are balanced by level against the free ones: without it,
 # run03 clocked the ingest lane register 158 ps after the network behind it.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -distance_between_buffers 60
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # ASAP7 has no antenna rules and no diode cell, and repair_antennas then ran

@@ -1,4 +1,4 @@
-# Routed-database ECO: scan enable tree, scan output buffers, last hold misses
+# Routed-database ECO: slew, output port buffers, last hold misses
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco.odb 6_0_eco.sdc
@@ -8,13 +8,6 @@ set units [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_sdc $::env(MVV_SDC_FILE)
 set_propagated_clock [all_clocks]
-
-# The flow's constraints hold scan_en and test_mode at 0, so repair_design
-# never buffered their nets and 11,700 SE pins hung on one wire. Both are
-# left free here, so that their trees are built and both the shift and the
-# capture paths get hold repair.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 
 # Extracted parasitics, read for each corner
 define_process_corner -ext_model_index 0 X
@@ -29,11 +22,10 @@ report_worst_slack -max
 remove_fillers
 global_route -start_incremental
 
-# Slew and capacitance, the scan enable tree first of all
+# Slew and capacitance
 repair_design
 
-# Every output port gets a buffer of its own. The scan stitcher joined three
-# chain ends straight to their scan_out ports, so those ports also load logic.
+# Every output port whose net also loads logic gets a buffer of its own
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} continue

@@ -30,7 +30,10 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM grid: M5 stripes across the macros' horizontal M4 supply pins, clear
-# of the pin edge
+# of the pin edge. Its halo (1 um) stays inside the rows' halo (2 um), so the
+# core grid's M5 stripes and their M2 to M5 vias reach the first row beside a
+# macro: with a 2 um halo, run08 fed that row along its rails alone and read
+# 3.30% of drop on VDD just above the surface banks.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -39,7 +42,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -200,7 +200,27 @@ proc mvv_drive_port {block name source} {
     set load [$inst findITerm A]
     set net [$load getNet]
   }
-  $load disconnect
+  if {$load eq $bterm} {
+    # No port buffer stood between the tie and the port: put one in, so that
+    # the chain's last flop, which may also feed logic, does not drive the
+    # port straight (run08 left scan_out[1], [3] and [7] so)
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_[string map {[ _ ] {}} $name]"]
+    set port_net [odb::dbNet_create $block "[string map {[ _ ] {}} $name]_port"]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    set load [$buffer findITerm A]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 915 "mvv scan: port buffer [$buffer getName] added for $name"
+  } else {
+    $load disconnect
+  }
   $load connect $source
   if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     odb::dbInst_destroy $inst

@@ -116,7 +116,7 @@ module mvv_minima (
   // Flags of a row are open until the row below it arrives. They then hold the compares with
   // the row's own lanes and the row above it.
   logic        row_clock;
-  logic [15:0] above [16];
+  logic [15:0][15:0] above;
   logic [15:0] open_flags;
 
   mvv_clock_gate row_gate (
@@ -319,7 +319,7 @@ module mvv_minima (
 
   // Readback row, one cycle late
   logic        late_clock;
-  logic [15:0] late_sad [16];
+  logic [15:0][15:0] late_sad;
   logic [2:0]  late_row;
 
   mvv_clock_gate late_gate (
@@ -395,9 +395,9 @@ module mvv_minima (
   logic        level3_clock;
   logic        level4_clock;
   logic        ring_clock;
-  logic [15:0] level1 [8];
-  logic [15:0] level2 [4];
-  logic [15:0] level3 [2];
+  logic [7:0][15:0] level1;
+  logic [3:0][15:0] level2;
+  logic [1:0][15:0] level3;
   logic [15:0] level4;
   logic        level1_first;
   logic        level1_last;
