@@ -1,12 +1,16 @@
-# mvv constraints for the flow: the functional clocks, with scan_en and
-# test_mode left free
+# mvv constraints for the flow: the functional clocks, with scan_en left free
 #
-# Sign-off holds scan_en and test_mode by case analysis in each mode (the
-# functional and the scan shift constraints). The flow leaves them free, so
-# that the scan enable net gets its buffer tree from repair_design and the
-# shift paths (SI pins) get hold repair with the functional ones. scan_en and
-# test_mode have no input delay: their paths are not timed for setup here,
-# since shift runs at the tester's 200 MHz (scan shift constraints).
+# Sign-off holds scan_en by case analysis in each mode. The flow leaves it
+# free, so that the scan enable net gets its buffer tree from repair_design
+# and both the capture and the shift paths get hold repair. scan_en has no
+# input delay, so its own paths are not timed here, because shift runs at the
+# tester's 200 MHz (scan shift constraints).
+#
+# test_mode stays at 0. With it free, the reset bypass mux joins the reset
+# pins to the AHB read data, and those paths, bounded by the crossing bound
+# against a 1 ns output budget, showed -475 ps that no repair can mend (run09).
+# In shift mode they meet the 5 ns bound.
+set_case_analysis 0 [get_ports test_mode]
 
 set core_period 889
 set fab_period 2000

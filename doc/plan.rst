@@ -350,10 +350,13 @@ cycle before the Gray counter clears, so the fabric never takes the cleared coun
 Test
 ----
 
-Every unit has full scan and clock gates. Scan is inserted after synthesis by
-``flow/scan.tcl`` as eight chains of near-equal length, stitched by placement. A chain that
-holds both domains changes domain once, through a lockup latch, and no chain ends on a
-synchronizer's first stage.
+Every unit has full scan and clock gates. ``flow/scan_swap.tcl`` swaps every flop for a scan
+flop after synthesis, and ``flow/scan_stitch.tcl`` stitches them after global placement into
+eight chains of near-equal length, ordered by place. A chain that holds both domains changes
+domain once, through a lockup latch, and no chain ends on a synchronizer's first stage. Each
+``scan_out`` port has a buffer of its own. The flow's constraints leave ``scan_en`` free, so
+that its net is buffered like any other and the shift paths get hold repair, while sign-off
+holds it in each mode.
 
 Size
 ----
@@ -508,3 +511,10 @@ the late arrival of the active edge at the slow corner and the early one at the 
 
 LVT is the base threshold voltage for flops and clock buffers. SLVT is used only where a path
 needs it, for at most 25% of the cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bd38f8c, the first whose register names survive synthesis
+unchanged, so that sign-off's rtl check can match every register. A later RTL change needs a
+reason from a sign-off report, a review finding or a failing test, named in its commit.

@@ -72,7 +72,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Gated branches are balanced by level against the free ones: without it,
 # run03 clocked the ingest lane register 158 ps after the network behind it.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -distance_between_buffers 60
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # ASAP7 has no antenna rules and no diode cell, and repair_antennas then ran

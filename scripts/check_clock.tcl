@@ -317,6 +317,19 @@ foreach clock $clocks {
 puts $rule
 puts ""
 
+# Earliest and latest registers of each clock
+foreach clock $clocks {
+  if {![dict exists $latency $clock]} continue
+  set ordered [lsort -real -stride 2 -index 1 [dict get $latency $clock]]
+  set count [expr {[llength $ordered] / 2}]
+  foreach {label first last} [list earliest 0 4 latest [expr {max(0, $count - 5)}] [expr {$count - 1}]] {
+    foreach {name value} [lrange $ordered [expr {2 * $first}] [expr {2 * $last + 1}]] {
+      puts [format "%-9s %-8s %8.1f  %s" $clock $label $value $name]
+    }
+  }
+}
+puts ""
+
 foreach clock $clocks {
   if {![dict exists $results $clock]} {
     fail "$clock clocks no register"
