@@ -21,9 +21,15 @@ PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/cts_ports.tcl
 ROUTE_INPUTS = flow/fastroute.tcl
 FINISH_INPUTS = flow/final_pre.tcl
-ECO_INPUTS = flow/eco.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_swap.tcl
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/mvv/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/mvv/eco
+
+# The database that is signed off and handed over: the ECO stage's, or with
+# FINAL_VARIANT=base the flow's own
+FINAL_VARIANT ?= eco
+FINAL_RESULTS = $(FLOW_WORK)/results/asap7/mvv/$(FINAL_VARIANT)
+FINAL_STAGE = $(if $(filter eco,$(FINAL_VARIANT)),eco,finish)
 
 .PHONY: test model-test bench-check flow-check synth floorplan place cts route finish eco \
         check-floorplan early congestion own-checks layout-image routed-image views signoff flow-clean
@@ -77,6 +83,7 @@ eco: finish
 	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_1_eco_swap && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 	  $(STAGE) write eco $(FLOW_RESULTS) $(ECO_INPUTS); fi
 
@@ -108,8 +115,8 @@ layout-image:
 	  -rd image=$(FLOW_WORK)/place.png -rd lefs="$(FLOW_LEFS)"
 
 routed-image:
-	klayout -zz -r scripts/routed_image.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
-	  -rd image=$(FLOW_WORK)/routed.png -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+	klayout -zz -r scripts/routed_image.py -rd gds=$(FINAL_RESULTS)/6_final.gds \
+	  -rd image=$(FLOW_WORK)/routed.png -rd width=800
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
@@ -118,26 +125,26 @@ flow-clean:
 own-checks:
 	@failed=0; \
 	openroad -python -no_init -exit scripts/congestion.py --odb $(FLOW_RESULTS)/5_1_grt.odb || failed=1; \
-	openroad -no_init -exit -db $(FLOW_RESULTS)/6_final.odb scripts/check_pins.tcl || failed=1; \
-	openroad -python -no_init -exit scripts/check_vt.py --odb $(FLOW_RESULTS)/6_final.odb --max-utilization 52 || failed=1; \
-	MVV_ODB=$(FLOW_RESULTS)/6_final.odb MVV_SDC=constraints/mvv_func.sdc MVV_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	openroad -no_init -exit -db $(FINAL_RESULTS)/6_final.odb scripts/check_pins.tcl || failed=1; \
+	openroad -python -no_init -exit scripts/check_vt.py --odb $(FINAL_RESULTS)/6_final.odb --max-utilization 52 || failed=1; \
+	MVV_ODB=$(FINAL_RESULTS)/6_final.odb MVV_SDC=constraints/mvv_func.sdc MVV_SPEF=$(FINAL_RESULTS)/6_final.spef \
 	  MVV_CORNER=slow MVV_MAX_SKEW_PS="core_clk 75 fab_clk 50" MVV_MAX_INSERTION_PS="core_clk 500 fab_clk 300" \
 	  openroad -no_init -exit scripts/check_clock.tcl || failed=1; \
-	MVV_ODB=$(FLOW_RESULTS)/6_final.odb MVV_SDC=constraints/mvv_func.sdc MVV_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	MVV_ODB=$(FINAL_RESULTS)/6_final.odb MVV_SDC=constraints/mvv_func.sdc MVV_SPEF=$(FINAL_RESULTS)/6_final.spef \
 	  MVV_CORNER=fast MVV_MAX_SKEW_PS="core_clk 60 fab_clk 40" MVV_MAX_INSERTION_PS="core_clk 300 fab_clk 180" \
 	  openroad -no_init -exit scripts/check_clock.tcl || failed=1; \
-	scripts/scan_shift_sim.sh --report $(FLOW_WORK)/reports/asap7/mvv/base/scan_chains.txt $(FLOW_RESULTS)/6_final.odb || failed=1; \
+	scripts/scan_shift_sim.sh --report $(FLOW_WORK)/reports/asap7/mvv/base/scan_chains.txt $(FINAL_RESULTS)/6_final.odb || failed=1; \
 	python3 scripts/xprop_sim.py || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "OWN CHECKS FAILED"; exit 1; fi; echo "OWN CHECKS PASSED"
 
 # Everything from a clean checkout to GDS, the views, the sign-off run and our checks
-signoff: finish views
-	signoff run signoff/mvv.toml -j $(SIGNOFF_THREADS) --out build/signoff/mvv; \
+signoff: $(FINAL_STAGE) views
+	signoff run signoff/mvv.toml -D variant=$(FINAL_VARIANT) -j $(SIGNOFF_THREADS) --out build/signoff/mvv; \
 	  verdict=$$?; $(MAKE) own-checks; checks=$$?; exit $$((verdict || checks))
 
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC
 VIEWS = build/views
-views: finish
-	MVV_CORNER=slow MVV_RESULTS=$(FLOW_RESULTS) MVV_VIEWS=$(VIEWS) openroad -no_init -exit scripts/write_views.tcl
-	MVV_CORNER=fast MVV_RESULTS=$(FLOW_RESULTS) MVV_VIEWS=$(VIEWS) openroad -no_init -exit scripts/write_views.tcl
+views: $(FINAL_STAGE)
+	MVV_CORNER=slow MVV_RESULTS=$(FINAL_RESULTS) MVV_VIEWS=$(VIEWS) openroad -no_init -exit scripts/write_views.tcl
+	MVV_CORNER=fast MVV_RESULTS=$(FINAL_RESULTS) MVV_VIEWS=$(VIEWS) openroad -no_init -exit scripts/write_views.tcl
 	cp flow/pins_north.csv $(VIEWS)/mvv_pins_north.csv

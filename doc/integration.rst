@@ -26,7 +26,7 @@ Views
    * - ``mvv.spef``
      - parasitics extracted with the platform's RCX rules
    * - ``mvv.sdc``
-     - functional-mode constraints as the flow ends with them
+     - functional-mode constraints (``constraints/mvv_func.sdc``) as written from the final database
    * - ``mvv_pins_north.csv``
      - the north pin list, one slot per line
 

@@ -81,6 +81,38 @@ corner. Overflow is the global route's total. Area is the synthesized standard-c
      - 75,103
      - 16,343
 
+   * - ``run08``
+     - 3624ad8
+     - GDS and the whole sign-off (SIGNOFF FAIL, 22 checks passed)
+     - +19.4 (sign-off)
+     - 0 (sign-off)
+     - -0.28 (sign-off, FF)
+     - 0
+     - 0 router violations; drc passed
+     - 86,309 final
+     - 12,648 (sign-off cell area)
+   * - ``run09``
+     - bd38f8c
+     - stopped in the repair after global route
+     - -496 (reset bypass paths, flow only)
+     - not judged
+     - 13,503 hold buffers at a 20 ps margin
+     - 0
+     - not run
+     - 71,220 synthesized
+     - not judged
+
+   * - ``run10``
+     - 649ddc7, ECO of this commit
+     - GDS, ECO and the whole sign-off
+     - @R10SETUP@
+     - @R10TNS@
+     - @R10HOLD@
+     - 0
+     - 0 router violations; drc passed
+     - 84,392 final
+     - 12,524 (sign-off cell area, flow database)
+
 Records
 -------
 
@@ -92,3 +124,7 @@ Records
 * ``run04.rst``: the level-balanced tree.
 * ``run05.rst``: the candidate for sign-off, through global route and into detailed route.
 * ``run06.rst``: per-layer global route adjustments, judged at global route.
+* ``run08.rst``: the first whole run to GDS and sign-off, with its misses by class.
+* ``run09.rst``: the flow's own constraints with the test controls free, stopped at global
+  route.
+* ``run10.rst``: the candidate for sign-off, its ECO and the whole sign-off.

@@ -37,7 +37,7 @@ up on them. Sign-off never sees the path, because ``func`` holds ``test_mode`` a
 The 20 ps hold margin took 13,503 hold buffers in the tree step, against 4,790 at 15 ps in
 run08, and 5.5% more cell area. Most are on scan paths between neighbouring flops, whose
 fast-corner hold slack lies between the two margins. The margin is back at 15 ps, and the last
-femtoseconds that run08 missed are left to the ECO stage.
+0.28 ps that run08 missed are left to the ECO stage.
 
 Clock tree
 ----------

@@ -2,14 +2,16 @@ include = "signoff/mvv.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's work folder; a run kept elsewhere is judged with -D work=NAME
+# The flow's work folder and variant: a run kept elsewhere is judged with
+# -D work=NAME, and the ECO stage's database with -D variant=eco
 [vars]
 work = "flow"
+variant = "eco"
 
 [files]
 synth = "build/$work/results/asap7/mvv/base/1_2_yosys.v"
-odb = "build/$work/results/asap7/mvv/base/6_final.odb"
-gds = "build/$work/results/asap7/mvv/base/6_final.gds"
+odb = "build/$work/results/asap7/mvv/$variant/6_final.odb"
+gds = "build/$work/results/asap7/mvv/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
