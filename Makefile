@@ -21,7 +21,7 @@ PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/cts_ports.tcl
 ROUTE_INPUTS = flow/fastroute.tcl
 FINISH_INPUTS = flow/final_pre.tcl
-ECO_INPUTS = flow/eco.tcl flow/eco_swap.tcl
+ECO_INPUTS = flow/eco.tcl
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/mvv/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/mvv/eco
 
@@ -32,7 +32,7 @@ FINAL_RESULTS = $(FLOW_WORK)/results/asap7/mvv/$(FINAL_VARIANT)
 FINAL_STAGE = $(if $(filter eco,$(FINAL_VARIANT)),eco,finish)
 
 .PHONY: test model-test bench-check flow-check synth floorplan place cts route finish eco \
-        check-floorplan early congestion own-checks layout-image routed-image views signoff flow-clean
+        eco-swap check-floorplan early congestion own-checks layout-image routed-image views signoff flow-clean
 
 # The README's test command, which CI runs
 test: model-test bench-check flow-check
@@ -83,9 +83,15 @@ eco: finish
 	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_1_eco_swap && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 	  $(STAGE) write eco $(FLOW_RESULTS) $(ECO_INPUTS); fi
+
+# Threshold swaps on the ECO's routed database, tried on run10: timing then
+# passed, but 9 M2 wires of the database went missing from the GDS, so it is
+# not part of the ECO stage
+eco-swap:
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_1_eco_swap && \
+	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 flow/pins_north.csv: scripts/make_pinlist.py
 	python3 scripts/make_pinlist.py $@

@@ -42,6 +42,15 @@ for {set round 0} {$round < 4} {incr round} {
       set name [$master getName]
       if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base]} continue
       if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $name]} continue
+
+      # The clock tree keeps its threshold: its buffers lie on the path too.
+      # A swapped tree buffer also lost wires of its net from the GDS (run10).
+      set on_clock 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set on_clock 1 }
+      }
+      if {$on_clock} continue
       set twin [$database findMaster ${base}_ASAP7_75t_SL]
       if {$twin eq "NULL"} continue
       $inst swapMaster $twin

@@ -103,11 +103,11 @@ corner. Overflow is the global route's total. Area is the synthesized standard-c
      - not judged
 
    * - ``run10``
-     - 649ddc7, ECO of this commit
+     - 649ddc7
      - GDS, ECO and the whole sign-off
-     - @R10SETUP@
-     - @R10TNS@
-     - @R10HOLD@
+     - -35.5 (sign-off, ECO)
+     - -35.5 (sign-off, ECO)
+     - +7.6 (sign-off, ECO, FF)
      - 0
      - 0 router violations; drc passed
      - 84,392 final

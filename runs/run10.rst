@@ -89,11 +89,42 @@ fan-out, to mend a hold path into ``u_outq``. The flow's extraction read the cou
 enable 13 ps short, sign-off's 35.5 ps, and that hold path had 36.7 ps to spare at FF.
 
 The threshold swap that followed (``flow/eco_swap.tcl``) changes no footprint, so it needs no
-new placement or route. It swapped the LVT cells on every path within 30 ps of failing to their
-SLVT twins, 93 cells in all, the delay cell among them. In the flow's extraction the count gate
-went from -13.2 to +22.0 ps, and the worst hold slack from 7.6 to 2.0 ps.
+new placement or route. Its first version swapped the LVT cells on every path within 30 ps of
+failing to their SLVT twins, 93 cells, and sign-off then passed slack and electrical. But the
+paths it walked include the clock network, so it had swapped clock-tree buffers too, and lvs
+found 9 wires of the database missing from the GDS, on M2, one of them 3.6 um from a swapped
+tree buffer. That cause was not traced further. The swap was then made to leave every cell on a clock net
+alone, and took 81 cells, the delay cell among them. In the flow's extraction the count gate
+went from -13.2 to +20.3 ps, and the worst hold slack stayed at 7.6 ps. Sign-off again passed
+electrical and found the same 9 wires missing from the GDS, so the swapped cells, not the
+tree, are behind it (that sign-off run was stopped once lvs had failed). The swap is therefore
+kept apart as ``make eco-swap`` and is not part of the ECO stage.
 
-@SWAPSIGNOFF@
+The database handed over is the ECO's without the swap. With the setup miss in
+``signoff/pending``, its whole sign-off gave SIGNOFF OPEN, with 27 checks passed and slack
+open. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - run10 ECO
+   * - setup, ``func``, SS, TT, FF
+     - -35.5 ps (1 endpoint, TNS -35.5 ps), +113.6 ps, +191.6 ps
+   * - setup, ``shift``, SS
+     - +2.196 ns
+   * - hold, both modes, SS, TT, FF
+     - +24.4 ps, +15.3 ps, +7.6 ps
+   * - slew and capacitance, SS
+     - met, worst 0.295 ns (0.32) and 16.9 fF (23.0)
+   * - IR drop, VDD and VSS
+     - 1.83% and 1.52%
+   * - power, TT
+     - 78.38 mW
+   * - drc, lvs, routing
+     - passed; 0 router violations, 0 opens, 0 shorts
+   * - cells, utilization, SLVT
+     - 84,392 placed, 49.8% (sign-off) and 49.4% (``check_vt.py``), 10.9% SLVT
 
 Own checks (flow database)
 --------------------------
@@ -129,3 +160,9 @@ branches by level, not by arrival. On run09's tree database the resolver's gated
 188 ps from its gate to its flops against 110 ps for ``u_minima``'s ``late_sad``, and the same
 kind of difference is the likely cause here, though run10's paths were not traced. Sign-off's clocks check, which judges the port
 registers and the clock slew, passed.
+
+On the ECO database (``make own-checks``) the figures hardly moved: SLVT 9,157 of 84,392 cells
+(10.9%), utilization 49.4%, ``core_clk`` skew 102.9 ps slow and 70.3 ps fast, insertion 506.6
+ps slow and 281.4 ps fast, ``fab_clk`` skew 18.0 and 9.0 ps. Pins, scan shift and the
+four-state simulation passed again. Excerpts of the reports are in ``run10_signoff_base.txt``,
+``run10_signoff_eco.txt``, ``run10_own_checks_base.txt`` and ``run10_own_checks_eco.txt``.
