@@ -18,10 +18,10 @@ SIGNOFF_THREADS ?= 8
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/*.sdc) flow/config.mk flow/scan_swap.tcl
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_north.csv flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl
-CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/cts_ports.tcl
-ROUTE_INPUTS = flow/fastroute.tcl
+CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_ports.tcl flow/hold_ports.tcl
+ROUTE_INPUTS = flow/fastroute.tcl flow/grt_post.tcl
 FINISH_INPUTS = flow/final_pre.tcl
-ECO_INPUTS = flow/eco.tcl
+ECO_INPUTS = flow/eco.tcl flow/hold_ports.tcl
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/mvv/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/mvv/eco
 

@@ -404,9 +404,13 @@ nearest the estimate of 50,000 cells. The function is not cut and nothing is pad
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist as (cell area + macro area) / 0.46, at 1.6:1
-with the long edge north. With 11,344 um2 of cells and scan flops and 5,921 um2 of macros
-this gives 245.1 x 153.4 um. The 389 north pins then sit at a 0.624 um pitch on M5, and the
+The outline was sized once, from the netlist at RTL freeze, as (cell area + macro area) / 0.46
+at 1.6:1 with the long edge north. With 11,259 um2 of cells and scan flops and 5,921 um2 of
+macros this gives a core of 244.458 x 152.820 um, on the site and row grids, and with the
+2.16 um margin on each side a die of 248.778 x 157.140 um (39,093 um2). These figures are
+fixed in ``flow/config.mk``, so that a later netlist cannot move the outline that the top level
+and the ME place against. The floorplan step prints the starting utilization that they give.
+The 389 north pins then sit at a 0.624 um pitch on M5, and the
 108 south pins at 0.720 um between the west end and the first bank. The data flows from the
 north pins southward, and the macros sit on the south and east edges with their pin edges
 facing channels.

@@ -44,8 +44,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MVV_DRIVER_LIB_SLOW) $(ADDITIONAL
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MVV_DRIVER_LIB_FAST) $(ADDITIONAL_LIBS)
 
 # Floorplan
+# The outline was derived at RTL freeze from 46% and 1.6:1 (doc/plan.rst,
+# Floorplan) and stays fixed
 export MVV_TARGET_UTILIZATION = 0.46
 export MVV_ASPECT_RATIO = 1.6
+export MVV_CORE_WIDTH = 244.458
+export MVV_CORE_HEIGHT = 152.820
 export MVV_CORE_MARGIN = 2.16
 export MVV_PIN_LIST = $(MVV_FLOW_DIR)/pins_north.csv
 export MVV_PIN_LAYER = M5
@@ -69,11 +73,16 @@ export POST_GLOBAL_PLACE_TCL = $(MVV_FLOW_DIR)/scan_stitch.tcl
 export PRE_CTS_TCL = $(MVV_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(MVV_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Gated branches are balanced by level against the free ones: without it,
-# run03 clocked the ingest lane register 158 ps after the network behind it.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -distance_between_buffers 60
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+include $(MVV_FLOW_DIR)/cts.mk
+# Margins from the correlation of the flow's slack with sign-off's on the
+# same endpoints (runs/README.rst, Correlation)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
+
+# run10's flow left a BUFx3 into 62 loads at 0.364 ns against 0.32 after
+# routing, from an estimate within the limit at global route
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # ASAP7 has no antenna rules and no diode cell, and repair_antennas then ran
 # for over 15 minutes in run03's global route without a result to act on.
@@ -82,6 +91,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Global route resources, per layer
 export PRE_GLOBAL_ROUTE_TCL = $(MVV_FLOW_DIR)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MVV_FLOW_DIR)/grt_post.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -69,6 +69,9 @@ source $::env(MVV_FLOW_DIR)/cts_ports.tcl
 read_sdc $::env(MVV_SDC_FILE)
 estimate_parasitics -placement
 
+source $::env(MVV_FLOW_DIR)/hold_ports.tcl
+mvv_hold_port_nets 1
 repair_timing_helper
+mvv_hold_port_nets 0
 detailed_placement
 check_placement -verbose

@@ -49,7 +49,10 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 931 "mvv eco: $name now driven by [$buffer getName], $loads loads stay on [$net getName]"
 }
 
-repair_timing -hold -hold_margin 10 -setup_margin 0
+source $::env(MVV_FLOW_DIR)/hold_ports.tcl
+mvv_hold_port_nets 1
+repair_timing -hold -hold_margin 10 -setup_margin 10
+mvv_hold_port_nets 0
 detailed_placement
 check_placement -verbose
 

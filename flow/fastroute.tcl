@@ -11,3 +11,8 @@ set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4 0.3
 set_global_routing_layer_adjustment M5-M7 0.1
 
+
+# Port nets stay unbuffered through the stage's repair (flow/hold_ports.tcl),
+# and are released in its last hook
+source $::env(MVV_FLOW_DIR)/hold_ports.tcl
+mvv_hold_port_nets 1

@@ -1,8 +1,7 @@
-# Core size from the synthesized netlist
+# Core outline and starting utilization
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set database [ord::get_db]
 
 # The netlist already holds the scan flops. Dead logic goes first, as the
 # stock floorplan step would remove it after sizing.
@@ -19,19 +18,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization $::env(MVV_TARGET_UTILIZATION)
-set aspect $::env(MVV_ASPECT_RATIO)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Width on the site grid, height on the row grid, long edge north
-foreach lib [$database getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} break
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+# The outline is fixed since RTL freeze (doc/plan.rst, Floorplan)
+set core_width $::env(MVV_CORE_WIDTH)
+set core_height $::env(MVV_CORE_HEIGHT)
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # The margin is a multiple of both the row height and the M4 track pitch, so
 # macros on the row grid also have their M4 pins on tracks.
@@ -43,5 +33,5 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "mvv floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um at %.0f%%" \
+puts [format "mvv floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um at %.2f%%" \
   $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]

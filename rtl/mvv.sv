@@ -319,7 +319,6 @@ module mvv #(
 
   // Minima, both passes
   logic        ring_valid;
-  logic [3:0]  ring_id;
   logic [15:0] ring_minimum;
 
   mvv_minima u_minima (
@@ -339,10 +338,8 @@ module mvv #(
     .ctx_index    (a_index),
     .rb_valid     (rb_valid),
     .rb_index     (rb_index),
-    .rb_id        (rb_id),
     .rb_data      (rb_data),
     .ring_valid   (ring_valid),
-    .ring_id      (ring_id),
     .ring_minimum (ring_minimum)
   );
 
@@ -414,7 +411,6 @@ module mvv #(
     .res_id          (res_id),
     .res_index       (res_index),
     .ring_valid      (ring_valid),
-    .ring_id         (ring_id),
     .ring_minimum    (ring_minimum),
     .read_id_b       (read_id_b),
     .b_header        (b_header),

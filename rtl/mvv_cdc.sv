@@ -53,6 +53,8 @@ module mvv_cdc (
   logic [1:0]  error_level_q;
   logic [1:0]  error_pending_q;
   logic        reset_delay_q;
+  logic        count_clear_q;
+  logic        ready_early_q;
   logic        ready_level_q;
   logic        idle_level_q;
   logic [7:0]  count_gray_q;
@@ -263,11 +265,15 @@ module mvv_cdc (
   end
 
   // Core ready and idle levels
-  // Ready falls on the first reset edge and the Gray counter clears one edge later, so the
-  // fabric stops counting before it can sample a cleared count.
+  // vector_sent comes a cycle after its transfer, so the last count step can land on the
+  // first reset edge. Ready therefore falls one edge after that, and the Gray counter clears
+  // one edge later still, so the fabric takes every step and stops counting before it can
+  // sample a cleared count.
   always_ff @(posedge core_clk) begin
     reset_delay_q <= rst;
-    ready_level_q <= core_ready & ~rst & ~reset_delay_q;
+    count_clear_q <= reset_delay_q;
+    ready_early_q <= core_ready & ~rst;
+    ready_level_q <= ready_early_q & ~reset_delay_q & ~count_clear_q;
     idle_level_q <= core_idle;
   end
 
@@ -283,13 +289,13 @@ module mvv_cdc (
 
   mvv_clock_gate count_gate (
     .clk       (core_clk),
-    .enable    (reset_delay_q | (vector_sent & ~rst)),
+    .enable    (count_clear_q | vector_sent),
     .scan_en   (scan_en),
     .gated_clk (count_clk)
   );
 
   always_ff @(posedge count_clk) begin
-    if (reset_delay_q) begin
+    if (count_clear_q) begin
       count_gray_q <= 8'd0;
     end else begin
       count_gray_q <= gray_binary_next ^ (gray_binary_next >> 1);

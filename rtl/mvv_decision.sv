@@ -15,7 +15,6 @@ module mvv_decision (
   input  logic [3:0]  res_id,
   input  logic [6:0]  res_index,
   input  logic        ring_valid,
-  input  logic [3:0]  ring_id,
   input  logic [15:0] ring_minimum,
 
   output logic [3:0]  read_id_b,
@@ -96,8 +95,6 @@ module mvv_decision (
       decided     <= decide;
       if (res_valid) begin
         surface_id <= res_id;
-      end else if (ring_valid) begin
-        surface_id <= ring_id;
       end
     end
   end

@@ -24,10 +24,8 @@ module mvv_minima (
   input  logic [6:0]   ctx_index,
   input  logic         rb_valid,
   input  logic [2:0]   rb_index,
-  input  logic [3:0]   rb_id,
   input  logic [255:0] rb_data,
   output logic         ring_valid,
-  output logic [3:0]   ring_id,
   output logic [15:0]  ring_minimum
 );
 
@@ -476,20 +474,6 @@ module mvv_minima (
     if (level4_first | (level4 < ring_minimum)) begin
       ring_minimum <= level4;
     end
-  end
-
-  // Surface id, taken with readback row 7
-  logic ring_id_clock;
-
-  mvv_clock_gate ring_id_gate (
-    .clk       (clk),
-    .enable    (rb_valid & (rb_index == 3'd7)),
-    .scan_en   (scan_en),
-    .gated_clk (ring_id_clock)
-  );
-
-  always_ff @(posedge ring_id_clock) begin
-    ring_id <= rb_id;
   end
 
 endmodule

@@ -28,6 +28,7 @@ module mvv_outq (
   logic [2:0]       read_slot;
   logic [3:0]       source;
   logic [2:0]       committed;
+  logic             sent_q;
 
   // Transfer and queue moves
   // vp_ready comes straight from the port, so it only reaches these few terms and the gate
@@ -67,12 +68,14 @@ module mvv_outq (
       read_slot    <= 3'b001;
       source       <= 4'b1000;
       committed    <= '0;
+      sent_q       <= 1'b0;
     end else begin
       output_valid <= load_output | (output_valid & ~pop);
       slot_count   <= slot_count_next;
       read_slot    <= read_slot_next;
       source       <= (slot_count_next != 2'd0) ? {1'b0, read_slot_next} : 4'b1000;
       committed    <= committed + {2'd0, reserve} - {2'd0, pop};
+      sent_q       <= pop;
       if (to_slot) begin
         write_slot <= {write_slot[1:0], write_slot[2]};
       end
@@ -116,7 +119,9 @@ module mvv_outq (
   assign can_reserve = ~committed[2];
   assign vp_valid_q  = output_valid;
   assign vp_data     = output_data;
-  assign sent        = pop;
+  // The transfer is reported a cycle late, from a flop beside the vector pins, so that
+  // vp_ready never crosses the die to the vector counter.
+  assign sent        = sent_q;
   assign empty       = ~output_valid;
 
 endmodule
