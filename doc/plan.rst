@@ -344,8 +344,12 @@ first.
 Error events are levels that the fabric acknowledges, so a reset of either side leaves no
 false edge. The fabric keeps the 32-bit vector total itself. It adds the modulo-256
 difference of successive synchronized Gray samples, restarts its base after either reset, and
-adds nothing while core ready is low. Core ready falls with the synchronized reset, one core
-cycle before the Gray counter clears, so the fabric never takes the cleared count as a step.
+adds nothing while core ready is low. The Gray counter steps one core cycle after each
+transfer on the vector port, from a flag that the output queue registers beside the vector
+pins, so that ``vp_ready`` never reaches the counter across the die. The last step can then
+land on the first edge of a core reset. Core ready falls one edge later, and the counter
+clears one edge after that, so the fabric takes every step and never takes the cleared count
+as one.
 
 Test
 ----
