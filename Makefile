@@ -30,9 +30,11 @@ ECO_LOGS = $(FLOW_WORK)/logs/asap7/mvv/eco
 FINAL_VARIANT ?= eco
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/mvv/$(FINAL_VARIANT)
 FINAL_STAGE = $(if $(filter eco,$(FINAL_VARIANT)),eco,finish)
+# The global route that the final database's wires come from
+FINAL_GRT = $(if $(filter eco,$(FINAL_VARIANT)),$(ECO_RESULTS)/6_0_eco_grt.odb,$(FLOW_RESULTS)/5_1_grt.odb)
 
 .PHONY: test model-test bench-check flow-check synth floorplan place cts route finish eco \
-        eco-swap check-floorplan early congestion own-checks layout-image routed-image views signoff flow-clean
+        eco-swap check-floorplan early congestion own-checks layout-image final-image routed-image views signoff flow-clean
 
 # The README's test command, which CI runs
 test: model-test bench-check flow-check
@@ -120,6 +122,11 @@ layout-image:
 	klayout -zz -r scripts/layout_image.py -rd placed=$(FLOW_RESULTS)/3_place.odb.def \
 	  -rd image=$(FLOW_WORK)/place.png -rd lefs="$(FLOW_LEFS)"
 
+# Picture of the final database, cells coloured by unit and macros named
+final-image:
+	klayout -zz -r scripts/layout_image.py -rd placed=$(FINAL_RESULTS)/6_final.def \
+	  -rd image=$(FLOW_WORK)/final.png -rd lefs="$(FLOW_LEFS)" -rd pixels=1000
+
 routed-image:
 	klayout -zz -r scripts/routed_image.py -rd gds=$(FINAL_RESULTS)/6_final.gds \
 	  -rd image=$(FLOW_WORK)/routed.png -rd width=800
@@ -130,7 +137,7 @@ flow-clean:
 # Our own checks of the targets that signoff does not measure
 own-checks:
 	@failed=0; \
-	openroad -python -no_init -exit scripts/congestion.py --odb $(FLOW_RESULTS)/5_1_grt.odb || failed=1; \
+	openroad -python -no_init -exit scripts/congestion.py --odb $(FINAL_GRT) || failed=1; \
 	openroad -no_init -exit -db $(FINAL_RESULTS)/6_final.odb scripts/check_pins.tcl || failed=1; \
 	openroad -python -no_init -exit scripts/check_vt.py --odb $(FINAL_RESULTS)/6_final.odb --max-utilization 52 || failed=1; \
 	MVV_ODB=$(FINAL_RESULTS)/6_final.odb MVV_SDC=constraints/mvv_func.sdc MVV_SPEF=$(FINAL_RESULTS)/6_final.spef \

@@ -18,8 +18,40 @@ foreach corner {slow fast} {
 }
 report_worst_slack -min
 report_worst_slack -max
+report_tns
+
+# Cells and nets as routed
+proc mvv_cell_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc mvv_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc mvv_net_state {block} {
+  set state [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set state [$net getName] [mvv_net_pins $net]
+  }
+  return $state
+}
 
 remove_fillers
+set cells_before [mvv_cell_state $block]
+set nets_before [mvv_net_state $block]
 global_route -start_incremental
 
 # Slew and capacitance
@@ -49,30 +81,109 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 931 "mvv eco: $name now driven by [$buffer getName], $loads loads stay on [$net getName]"
 }
 
+# Hold, with the port nets held (flow/hold_ports.tcl). The margins are the
+# flow's, from the correlation with sign-off (runs/README.rst, Correlation).
 source $::env(MVV_FLOW_DIR)/hold_ports.tcl
 mvv_hold_port_nets 1
-repair_timing -hold -hold_margin 10 -setup_margin 10
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 mvv_hold_port_nets 0
-detailed_placement
-check_placement -verbose
 
-# Every signal net is routed again from the new guides. With only the touched
-# nets' wires removed, the router took the others as unrouted too, broke their
-# connectivity and crashed.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+# New and resized cells are legalized around the others, which stay put
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] ||
+      [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
   }
 }
-utl::info FLW 932 "mvv eco: wires of $rerouted nets removed"
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach inst $changed {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+utl::info FLW 933 "mvv eco: [llength $changed] cells added or resized"
+
+# Nets whose pins changed or moved lose their wires and are routed again
+proc mvv_touched_nets {block cells_before nets_before} {
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set moved [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [mvv_net_pins $net]}]
+    if {!$moved} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $cells_before [$inst getName]]} {
+          set moved 1
+          break
+        }
+        set before [dict get $cells_before [$inst getName]]
+        if {[lindex $before 1] ne [$inst getLocation] || [lindex $before 2] ne [$inst getOrient]} {
+          set moved 1
+          break
+        }
+      }
+    }
+    if {$moved} { lappend touched $net }
+  }
+  return $touched
+}
+
+proc mvv_destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+set touched [mvv_touched_nets $block $cells_before $nets_before]
+utl::info FLW 932 "mvv eco: [llength $touched] nets touched, wires of [mvv_destroy_wires $touched] removed"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
+
+# The router can stop on an untouched net whose pin has lost its access
+# point (DRT-1231). Those nets are routed again too, once, and if the error
+# names no net, every signal net is.
+proc mvv_route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+}
+
+if {[llength $touched] > 0} {
+  if {[catch mvv_route message]} {
+    utl::warn FLW 934 "mvv eco: detailed route stopped: $message"
+    set named {}
+    foreach word [regexp -all -inline {[^\s'"`,;:()]+} $message] {
+      set net [$block findNet $word]
+      if {$net ne "NULL"} { lappend named $net }
+    }
+    if {[llength $named] == 0} {
+      set named {}
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { lappend named $net }
+      }
+    }
+    utl::info FLW 935 "mvv eco: wires of [mvv_destroy_wires $named] more nets removed"
+    mvv_route
+  }
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -1,13 +1,14 @@
-# Placement picture for the README: cells coloured by unit, macros and die
+# Layout picture for the README: cells coloured by unit, macros outlined and named, and die
 #
 # klayout -zz -r scripts/layout_image.py -rd placed=PLACED.def -rd image=OUT.png -rd lefs="A.lef B.lef"
+# (optional -rd pixels=WIDTH)
 
 import re
 
 import pya
 
 COLOURS = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2,
-           0x7f7f7f, 0xbcbd22, 0x17becf, 0x393b79, 0xad494a, 0x637939, 0x843c39]
+           0xbcbd22, 0x17becf, 0x393b79, 0xfdd835, 0x76ff03, 0x37474f, 0x00897b]
 
 sizes = {}
 blocks = set()
@@ -34,6 +35,7 @@ layout.dbu = 0.001
 top = layout.create_cell("mvv")
 layers = {}
 centres = {}
+macros = []
 
 
 def layer_of(name):
@@ -52,7 +54,7 @@ for entry in components.split(";"):
     if not found:
         continue
     name, master, x, y, orient = found.groups()
-    if master.startswith("TAPCELL") or master not in sizes:
+    if re.match(r"(TAPCELL|FILLER|DECAP)", master) or master not in sizes:
         continue
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
@@ -60,6 +62,9 @@ for entry in components.split(";"):
     x0, y0 = int(x) / scale, int(y) / scale
     if master in blocks:
         unit = "macro"
+        index = re.search(r"\[(\d+)\\?\]", name)
+        label = ("SB" if "bank" in name else "LB") + (index.group(1) if index else "")
+        macros.append((label, x0 + width / 2, y0 + height / 2))
     else:
         unit = name.split("/")[0] if "/" in name else "top"
         total = centres.setdefault(unit, [0.0, 0.0, 0])
@@ -68,15 +73,25 @@ for entry in components.split(";"):
         total[2] += 1
     top.shapes(layer_of(unit)).insert(box(x0, y0, x0 + width, y0 + height))
 
+# Legend beside the die, one swatch a unit
 labels = layer_of("labels")
-for unit, (x_sum, y_sum, count) in centres.items():
-    if count > 200:
-        top.shapes(labels).insert(pya.DText(unit, x_sum / count, y_sum / count))
+step = (die[3] - die[1]) / 16
+for row, unit in enumerate(sorted(centres, key=lambda unit: (unit == "top", unit))):
+    x = die[2] + step * 0.4
+    y = die[3] - step * (row + 1)
+    top.shapes(layer_of(unit)).insert(box(x, y, x + step * 0.6, y + step * 0.6))
+    caption = "top level and buffers" if unit == "top" else unit
+    top.shapes(labels).insert(pya.DText(caption, x + step * 0.9, y + step * 0.3))
+
+top.shapes(layer_of("extent")).insert(box(die[0], die[1], die[2] + step * 7.5, die[3]))
+
+for name, x, y in macros:
+    top.shapes(labels).insert(pya.DText(name, x, y))
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("default-text-size", "6")
+view.set_config("default-text-size", "8")
 index = view.create_layout(True)
 view.active_cellview().layout().assign(layout)
 view.active_cellview().cell_name = "mvv"
@@ -90,7 +105,14 @@ while not iterator.at_end():
         properties.fill_color = properties.frame_color = 0x000000
         properties.dither_pattern = 1
     elif name == "macro":
-        properties.fill_color = properties.frame_color = 0x505050
+        properties.fill_color = 0xd0d0d0
+        properties.frame_color = 0x000000
+        properties.width = 2
+        properties.dither_pattern = 0
+    elif name == "extent":
+        properties.visible = False
+    elif name == "top":
+        properties.fill_color = properties.frame_color = 0xa0a0a0
         properties.dither_pattern = 0
     elif name == "labels":
         properties.frame_color = properties.fill_color = 0x000000
@@ -102,4 +124,5 @@ while not iterator.at_end():
     iterator.next()
 view.max_hier()
 view.zoom_fit()
-view.save_image(image, 1600, 1040)
+size = int(pixels) if "pixels" in globals() else 1600
+view.save_image(image, size, int(size * 0.65))
