@@ -62,12 +62,15 @@ foreach entry $mvv_sram_clocks {
 }
 
 # Port budgets follow the tree, so the constraints are read again now that
-# it is built
+# it is built. The mean clock arrival that they count from is taken with
+# wire parasitics: read before them, it came 22 ps early at SS and 17 ps at
+# FF (run10), and every port path was timed that much off sign-off.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(MVV_SDC_FILE)
 source $::env(MVV_FLOW_DIR)/cts_ports.tcl
-read_sdc $::env(MVV_SDC_FILE)
 estimate_parasitics -placement
+read_sdc $::env(MVV_SDC_FILE)
 
 source $::env(MVV_FLOW_DIR)/hold_ports.tcl
 mvv_hold_port_nets 1

@@ -5,17 +5,17 @@ load_design 6_0_eco.odb 6_0_eco.sdc
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-set ::clock_tree_built 1
-read_sdc $::env(MVV_SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# Extracted parasitics, read for each corner
+# Extracted parasitics, read for each corner, and then the constraints, whose
+# port budgets count from the mean clock arrival with these parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/6_0_eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_eco.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(MVV_SDC_FILE)
+set_propagated_clock [all_clocks]
 report_worst_slack -min
 report_worst_slack -max
 report_tns

@@ -16,3 +16,9 @@ set_global_routing_layer_adjustment M5-M7 0.1
 # and are released in its last hook
 source $::env(MVV_FLOW_DIR)/hold_ports.tcl
 mvv_hold_port_nets 1
+
+# Port budgets again, from the mean clock arrival with placement parasitics
+# (flow/cts_post.tcl)
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(MVV_SDC_FILE)
