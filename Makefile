@@ -134,7 +134,7 @@ routed-image:
 flow-clean:
 	rm -rf $(FLOW_WORK)
 
-# Our own checks of the targets that signoff does not measure
+# Our own checks of the targets that signoff does not measure, and the port report
 own-checks:
 	@failed=0; \
 	openroad -python -no_init -exit scripts/congestion.py --odb $(FINAL_GRT) || failed=1; \
@@ -146,6 +146,10 @@ own-checks:
 	MVV_ODB=$(FINAL_RESULTS)/6_final.odb MVV_SDC=constraints/mvv_func.sdc MVV_SPEF=$(FINAL_RESULTS)/6_final.spef \
 	  MVV_CORNER=fast MVV_MAX_SKEW_PS="core_clk 60 fab_clk 40" MVV_MAX_INSERTION_PS="core_clk 300 fab_clk 180" \
 	  openroad -no_init -exit scripts/check_clock.tcl || failed=1; \
+	MVV_ODB=$(FINAL_RESULTS)/6_final.odb MVV_SDC=constraints/mvv_func.sdc MVV_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	  MVV_CORNER=slow openroad -no_init -exit scripts/port_paths.tcl || failed=1; \
+	MVV_ODB=$(FINAL_RESULTS)/6_final.odb MVV_SDC=constraints/mvv_func.sdc MVV_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	  MVV_CORNER=fast openroad -no_init -exit scripts/port_paths.tcl || failed=1; \
 	scripts/scan_shift_sim.sh --report $(FLOW_WORK)/reports/asap7/mvv/base/scan_chains.txt $(FINAL_RESULTS)/6_final.odb || failed=1; \
 	python3 scripts/xprop_sim.py || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "OWN CHECKS FAILED"; exit 1; fi; echo "OWN CHECKS PASSED"
