@@ -16,7 +16,7 @@ STAGE = python3 scripts/stage.py
 SIGNOFF_THREADS ?= 8
 
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/*.sdc) flow/config.mk flow/scan_swap.tcl
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_north.csv flow/tapcell.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS = flow/margins.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_north.csv flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_ports.tcl flow/hold_ports.tcl
 ROUTE_INPUTS = flow/fastroute.tcl flow/grt_post.tcl

@@ -74,15 +74,7 @@ export PRE_CTS_TCL = $(MVV_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(MVV_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 include $(MVV_FLOW_DIR)/cts.mk
-# Margins from the correlation of the flow's slack with sign-off's on the
-# same endpoints (runs/README.rst, Correlation)
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 10
-
-# run10's flow left a BUFx3 into 62 loads at 0.364 ns against 0.32 after
-# routing, from an estimate within the limit at global route
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 10
+include $(MVV_FLOW_DIR)/margins.mk
 
 # ASAP7 has no antenna rules and no diode cell, and repair_antennas then ran
 # for over 15 minutes in run03's global route without a result to act on.
