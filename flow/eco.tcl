@@ -81,11 +81,12 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 931 "mvv eco: $name now driven by [$buffer getName], $loads loads stay on [$net getName]"
 }
 
-# Hold, with the port nets held (flow/hold_ports.tcl). The margins are the
-# flow's, from the correlation with sign-off (runs/README.rst, Correlation).
+# Hold, with the port nets held (flow/hold_ports.tcl). This extraction reads
+# every endpoint within 1.6 ps of sign-off (runs/README.rst, Correlation),
+# hence the 2 ps margin.
 source $::env(MVV_FLOW_DIR)/hold_ports.tcl
 mvv_hold_port_nets 1
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin 2 -setup_margin 0
 mvv_hold_port_nets 0
 
 # New and resized cells are legalized around the others, which stay put
@@ -114,7 +115,7 @@ foreach inst $locked {
 check_placement -verbose
 utl::info FLW 933 "mvv eco: [llength $changed] cells added or resized"
 
-# Nets whose pins changed or moved lose their wires and are routed again
+# Nets whose pins changed or moved
 proc mvv_touched_nets {block cells_before nets_before} {
   set touched {}
   foreach net [$block getNets] {
@@ -140,49 +141,31 @@ proc mvv_touched_nets {block cells_before nets_before} {
   return $touched
 }
 
-proc mvv_destroy_wires {nets} {
-  set count 0
-  foreach net $nets {
+set touched [mvv_touched_nets $block $cells_before $nets_before]
+utl::info FLW 932 "mvv eco: [llength $touched] nets touched"
+
+# With any net touched, every signal net is routed again from the new
+# guides. Removing only the touched nets' wires was tried on run10's
+# database: the router then took every net as unrouted on top of its old
+# wires, and its first iteration stood at 886,669 violations and 36 GB at
+# 30%, so that run was stopped (runs/run12.rst).
+if {[llength $touched] > 0} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr count
+      incr rerouted
     }
   }
-  return $count
+  utl::info FLW 934 "mvv eco: wires of $rerouted nets removed"
 }
-
-set touched [mvv_touched_nets $block $cells_before $nets_before]
-utl::info FLW 932 "mvv eco: [llength $touched] nets touched, wires of [mvv_destroy_wires $touched] removed"
-
 global_route -end_incremental
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
-
-# The router can stop on an untouched net whose pin has lost its access
-# point (DRT-1231). Those nets are routed again too, once, and if the error
-# names no net, every signal net is.
-proc mvv_route {} {
+if {[llength $touched] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
-}
-
-if {[llength $touched] > 0} {
-  if {[catch mvv_route message]} {
-    utl::warn FLW 934 "mvv eco: detailed route stopped: $message"
-    set named {}
-    foreach word [regexp -all -inline {[^\s'"`,;:()]+} $message] {
-      set net [$block findNet $word]
-      if {$net ne "NULL"} { lappend named $net }
-    }
-    if {[llength $named] == 0} {
-      set named {}
-      foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { lappend named $net }
-      }
-    }
-    utl::info FLW 935 "mvv eco: wires of [mvv_destroy_wires $named] more nets removed"
-    mvv_route
-  }
 }
 
 filler_placement $::env(FILL_CELLS)
