@@ -1,5 +1,7 @@
 # Clock tree settings, a stage input of the tree alone
 
-# Gated branches are balanced by level against the free ones: without it,
-# run03 clocked the ingest lane register 158 ps after the network behind it.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -distance_between_buffers 60
+# The tree builder balances the gated branches by their mean arrival with
+# delay buffers ahead of the clock gates (-balance_levels is obsolete and
+# ignored, CTS-0132). The hook after the tree balances the registers' own
+# arrivals.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 60

@@ -14,6 +14,7 @@ set mvv_port_tolerance 0.025e-9
 set mvv_port_rounds 2
 set mvv_port_max_distance 60.0
 set mvv_port_moves_per_node 2
+set mvv_port_max_group 16
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -98,6 +99,60 @@ proc mvv_port_worst {iterms} {
 proc mvv_iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+
+# Flop clock pins behind a clock gate, through the buffers of its subtree
+proc mvv_gate_sinks {gate_inst} {
+  set sinks {}
+  set pending {}
+  foreach iterm [$gate_inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+  }
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[mvv_is_clock_buffer $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# A gate of its own for some of a gate's registers: the same master, enable
+# and test enable, its clock left for the caller to connect
+proc mvv_clone_gate {gate_inst registers} {
+  global mvv_clone_count
+  set block [ord::get_db_block]
+  incr mvv_clone_count
+  set name "[$gate_inst getName]_port$mvv_clone_count"
+  set clone [odb::dbInst_create $block [$gate_inst getMaster] $name]
+  set gated [odb::dbNet_create $block "${name}_clock"]
+  foreach iterm [$gate_inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {ENA SE} && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm $pin] connect [$iterm getNet]
+    }
+  }
+  [$clone findITerm GCLK] connect $gated
+  set first [lindex $registers 0]
+  set box [[$first getInst] getBBox]
+  $clone setLocation [$box xMin] [$box yMin]
+  $clone setPlacementStatus PLACED
+  foreach register $registers {
+    $register disconnect
+    $register connect $gated
+  }
+  return [$clone findITerm CLK]
+}
+set mvv_clone_count 0
 
 # Registers reached from a net through logic, forward to inputs or back to outputs
 proc mvv_cone {nets direction} {
@@ -207,10 +262,29 @@ for {set round 1} {$round <= $mvv_port_rounds} {incr round} {
     utl::info FLW 931 [format "mvv ports: round %d %s %d registers %+.1f ps slow %+.1f ps fast spread %.1f ps" \
       $round $point_name [llength $members] [expr {$off_slow * 1e12}] [expr {$off_fast * 1e12}] [expr {$spread * 1e12}]]
 
-    # The move point's own arrival and the target for it
+    # The move point's own arrival and the target for it. A clock gate with
+    # more registers than its port registers stays, and those get a gate of
+    # their own: run12 moved the resolver's product gate 37 ps early for the
+    # one scan-out register behind it, and 2,915 endpoints then missed hold,
+    # worst -128.6 ps.
     set point_iterm [$block findInst [file dirname $point_name]]
     set point_iterm [$point_iterm findITerm [file tail $point_name]]
     set point_arrival [mvv_arrival $point_name]
+    set point_inst [$point_iterm getInst]
+    if {[string match ICG* [[$point_inst getMaster] getName]]} {
+      set sinks [llength [mvv_gate_sinks $point_inst]]
+      if {$sinks > $mvv_port_max_group && $sinks > [llength $members]} {
+        set registers {}
+        foreach member $members {
+          lappend registers [[$block findInst [file dirname $member]] findITerm [file tail $member]]
+        }
+        set point_iterm [mvv_clone_gate $point_inst $registers]
+        $point_iterm connect [[$point_inst findITerm CLK] getNet]
+        utl::info FLW 936 "mvv ports: [llength $members] of $sinks registers behind $point_name on a gate of their own, [[$point_iterm getInst] getName]"
+        estimate_parasitics -placement
+        set point_arrival [mvv_arrival [mvv_iterm_name $point_iterm]]
+      }
+    }
     set target_slow [expr {[dict get $point_arrival slow] - $off_slow}]
     set target_fast [expr {[dict get $point_arrival fast] - $off_fast}]
     lassign [mvv_center $point_iterm] point_x point_y

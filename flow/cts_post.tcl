@@ -1,4 +1,4 @@
-# After the clock tree: SRAM clock pins, constraints again, timing repair
+# After the clock tree: SRAM clock pins, arrival balancing, constraints again, timing repair
 
 set block [ord::get_db_block]
 
@@ -60,6 +60,8 @@ foreach entry $mvv_sram_clocks {
   utl::info FLW 923 [format "mvv cts: %s clock on %s, nearest sink %.1f um away" $inst_name \
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+source $::env(MVV_FLOW_DIR)/cts_balance.tcl
 
 # Port budgets follow the tree, so the constraints are read again now that
 # it is built. The mean clock arrival that they count from is taken with

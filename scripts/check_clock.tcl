@@ -3,9 +3,12 @@
 #   MVV_ODB=build/flow/results/asap7/mvv/base/6_final.odb MVV_SDC=build/flow/results/asap7/mvv/base/6_final.sdc \
 #   MVV_CORNER=slow MVV_MAX_INSERTION_PS=... MVV_MAX_SKEW_PS=... openroad -no_init -exit scripts/check_clock.tcl
 #
-# MVV_SPEF is optional. A limit is one figure for every clock, or pairs of
-# clock name and figure ("core_clk 75 fab_clk 50"). Run once per corner,
-# because with several corners loaded the clock latencies mix.
+# MVV_SPEF is optional. Without it the clock wires are estimated from the
+# placement, on the platform's average layer or on MVV_CLOCK_LAYER (M5, as
+# the tree step estimates them). MVV_GATE_REPORT=1 adds a line for every
+# clock gate. A limit is one figure for every clock, or pairs of clock name
+# and figure ("core_clk 75 fab_clk 50"). Run once per corner, because with
+# several corners loaded the clock latencies mix.
 
 set failures 0
 
@@ -144,6 +147,9 @@ if {[catch {
     }
   } else {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    if {[info exists ::env(MVV_CLOCK_LAYER)] && $::env(MVV_CLOCK_LAYER) ne ""} {
+      set_wire_rc -clock -layer $::env(MVV_CLOCK_LAYER)
+    }
     estimate_parasitics -placement
   }
   sta::find_timing
@@ -162,6 +168,24 @@ foreach limits [list $insertion_limits $skew_limits] {
   foreach clock [dict keys $limits] {
     if {$clock ne "*" && $clock ni $clocks} { fail "a limit names $clock, which the SDC does not define" }
   }
+}
+
+# Propagated latency of each clock at a pin vertex, for one edge and side
+proc clock_latency {vertex transition side} {
+  set found [dict create]
+  set paths [$vertex path_iterator $transition $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} continue
+    set edge_time [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+    set value [expr {([$path arrival] - $edge_time) * 1e12}]
+    if {[dict exists $found $clock]} {
+      set value [tcl::mathfunc::$side $value [dict get $found $clock]]
+    }
+    dict set found $clock $value
+  }
+  $paths finish
+  return $found
 }
 
 # Latency of each flop and latch at its active edge
@@ -197,21 +221,11 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
 
-  set found 0
-  set paths [$vertex path_iterator $active $side]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} continue
-    set edge_time [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
-    set value [expr {([$path arrival] - $edge_time) * 1e12}]
-    if {[dict exists $latency $clock $name]} {
-      set value [tcl::mathfunc::$side $value [dict get $latency $clock $name]]
-    }
+  set found [clock_latency $vertex $active $side]
+  dict for {clock value} $found {
     dict set latency $clock $name $value
-    set found 1
   }
-  $paths finish
-  if {!$found} { lappend unclocked $name }
+  if {[dict size $found] == 0} { lappend unclocked $name }
 
   # A built tree drives every register from a buffer or inverter
   set net [$db_pin getNet]
@@ -329,6 +343,87 @@ foreach clock $clocks {
   }
 }
 puts ""
+
+# Clock gates, when MVV_GATE_REPORT is 1
+# Each gate is listed with the latency at its clock pin and at the registers
+# that it drives through buffers and inverters. A gate below another gate
+# gets a line of its own, and the registers that no gate drives are listed
+# as (none).
+if {[info exists ::env(MVV_GATE_REPORT)] && $::env(MVV_GATE_REPORT) eq "1"} {
+  set register_latency [dict create]
+  dict for {clock registers} $latency {
+    dict for {name value} $registers { dict set register_latency $name [list $clock $value] }
+  }
+  set gated [dict create]
+  set gate_rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gate_name [$inst getName]
+    set gate_clock -
+    set values {}
+    set pending {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+    }
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set sink [$iterm getInst]
+        set sink_name [$sink getName]
+        if {[dict exists $register_latency $sink_name]} {
+          lassign [dict get $register_latency $sink_name] gate_clock value
+          lappend values $value
+          dict set gated $sink_name 1
+          continue
+        }
+        set cell_name [[$sink getMaster] getName]
+        if {![dict exists $tree_cells $cell_name]} {
+          set lib_cell [sta::find_liberty_cell $cell_name]
+          dict set tree_cells $cell_name [expr {$lib_cell ne "NULL" && ([$lib_cell is_buffer] || [$lib_cell is_inverter])}]
+        }
+        if {![dict get $tree_cells $cell_name]} continue
+        foreach output [$sink getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      }
+    }
+    set gate_latency [clock_latency [lindex [[get_pins $gate_name/CLK] vertices] 0] rise $side]
+    set at_gate -
+    if {[dict exists $gate_latency $gate_clock]} {
+      set at_gate [format %.1f [dict get $gate_latency $gate_clock]]
+    } elseif {[dict size $gate_latency] > 0} {
+      lassign [dict get $gate_latency] gate_clock at_gate
+      set at_gate [format %.1f $at_gate]
+    }
+    lappend gate_rows [list $gate_name $gate_clock $at_gate $values]
+  }
+  dict for {clock registers} $latency {
+    set values {}
+    dict for {name value} $registers {
+      if {![dict exists $gated $name]} { lappend values $value }
+    }
+    lappend gate_rows [list (none) $clock - $values]
+  }
+
+  puts "Clock gates at the $corner corner, $arrival_side arrival at the gate and at its registers, in ps"
+  puts ""
+  set row "%-44s %-9s %9s %8s %8s %8s %8s"
+  puts [format $row gate clock registers "at gate" min max spread]
+  puts [string repeat - 100]
+  foreach entry [lsort -index 0 $gate_rows] {
+    lassign $entry gate_name gate_clock at_gate values
+    if {[llength $values] == 0} {
+      puts [format $row $gate_name $gate_clock 0 $at_gate - - -]
+      continue
+    }
+    lassign [summary $values] count low high
+    puts [format "%-44s %-9s %9d %8s %8.1f %8.1f %8.1f" $gate_name $gate_clock $count $at_gate $low $high [expr {$high - $low}]]
+  }
+  puts [string repeat - 100]
+  puts ""
+}
 
 foreach clock $clocks {
   if {![dict exists $results $clock]} {
