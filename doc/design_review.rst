@@ -187,3 +187,54 @@ Later changes
      - medium
      - Those few control flops run on the free clock. Wide data registers stay gated.
      - runs run03 to run05
+   * - L3
+     - Sign-off of run10's ECO database missed setup at SS by 35.5 ps from ``vp_ready``, which
+       arrives 356 ps into the cycle at the north-east pins, to the enable of the vector
+       counter's clock gate in the south-west, behind a hold delay cell on the port net.
+     - high
+     - The output queue registers the transfer beside the vector pins, and the counter steps
+       from that flag one cycle later. Core ready falls and the counter clears one edge later
+       each, so the fabric still takes every step before a core reset.
+     - bench ``core_reset`` and ``workload``, run13 sign-off
+   * - L4
+     - ``u_minima``'s ``ring_id`` register and its clock gate reach no output, since the
+       resolver's id always replaces the one they give before it is read.
+     - low
+     - Both are removed, and ``u_decision`` takes the surface id from the resolver only.
+     - bench, mutants, run13 sign-off (rtl, equiv)
+   * - L5
+     - The flow took the mean clock arrival, from which the port budgets count, before the
+       wire parasitics, so every port path read 22 ps optimistic at SS and 17 ps pessimistic
+       at FF against sign-off (run10).
+     - high
+     - The tree step, global route, the ECO and the port report read the constraints after
+       the parasitics. The flow's routed view then agrees with sign-off to 1.6 ps.
+     - runs/run12.rst, Correlation
+   * - L6
+     - The tree builder balanced each gated branch by its mean arrival ahead of the gate, but
+       not the registers inside, and the clock port's BUFx2 drove the root through 110 ps of
+       wire: ``core_clk`` skew 102.9 and 70.3 ps, insertion 506.6 ps (run10).
+     - medium
+     - A BUFx24 beside the clock pin, and delay buffers on every early part of the tree after
+       it is built (``flow/cts_balance.tcl``).
+     - runs/run11.rst, run13 own checks
+   * - L7
+     - The tree step moved a whole clock gate to bring one port register near the mean
+       arrival. For the resolver's product gate and one scan-out register that made 2,915
+       hold misses, worst -128.6 ps (run12).
+     - medium
+     - A port register behind a larger gate gets a gate of its own, with the same enable.
+     - runs/run12.rst, run13
+   * - L8
+     - Hold repair put its delay cell on a port's net ahead of the fan-out, so setup-critical
+       loads took it too (run10: 110 ps on ``vp_ready``).
+     - medium
+     - The nets of the ``sp_*`` and ``vp_*`` inputs are held while hold is repaired, so the
+       delay goes in at the loads.
+     - run13 port report
+   * - L9
+     - run10's flow left a BUFx3 into 62 loads at 0.364 ns against 0.32 ns after routing, from
+       an estimate within the limit at global route.
+     - medium
+     - The flow repairs slew to a 20% margin and capacitance to 10%.
+     - run13 sign-off of the flow database

@@ -113,6 +113,27 @@ corner. Overflow is the global route's total. Area is the synthesized standard-c
      - 84,392 final
      - 12,524 (sign-off cell area, flow database)
 
+   * - ``run11``
+     - 2b3b031
+     - global route; detailed route killed for memory
+     - +10.7 after the tree with the arrival balance (placement estimate)
+     - not judged
+     - 6,116 hold buffers after the tree at 15 ps, 501 after global route
+     - 0
+     - not run
+     - 71,220 synthesized
+     - not judged
+   * - ``run12``
+     - 85abfcd, tree at b5a46f4
+     - stopped at global route
+     - not judged
+     - not judged
+     - -54.9 after the tree, 588 hold buffers (10 ps setup margin)
+     - not run
+     - not run
+     - 70,547 at placement
+     - not judged
+
 Records
 -------
 
@@ -128,3 +149,7 @@ Records
 * ``run09.rst``: the flow's own constraints with the test controls free, stopped at global
   route.
 * ``run10.rst``: the candidate for sign-off, its ECO and the whole sign-off.
+* ``run11.rst``: the frozen design again, the clock tree balanced by arrival, congestion in
+  each direction and the port report.
+* ``run12.rst``: the first tree of the closing candidate, the correlation of the flow's
+  slack with sign-off's, and the trial of an ECO that routes only the touched nets.
