@@ -116,7 +116,7 @@ corner. Overflow is the global route's total. Area is the synthesized standard-c
    * - ``run11``
      - 2b3b031
      - global route; detailed route killed for memory
-     - +10.7 after the tree with the arrival balance (placement estimate)
+     - -1.8 after the tree (placement estimate)
      - not judged
      - 6,116 hold buffers after the tree at 15 ps, 501 after global route
      - 0
