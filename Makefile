@@ -34,7 +34,8 @@ FINAL_STAGE = $(if $(filter eco,$(FINAL_VARIANT)),eco,finish)
 FINAL_GRT = $(if $(filter eco,$(FINAL_VARIANT)),$(ECO_RESULTS)/6_0_eco_grt.odb,$(FLOW_RESULTS)/5_1_grt.odb)
 
 .PHONY: test model-test bench-check flow-check synth floorplan place cts route finish eco \
-        eco-swap check-floorplan early congestion own-checks layout-image final-image routed-image views signoff flow-clean
+        eco-swap check-floorplan early congestion own-checks layout-image final-image routed-image views \
+        check-views signoff flow-clean
 
 # The README's test command, which CI runs
 test: model-test bench-check flow-check
@@ -159,9 +160,24 @@ signoff: $(FINAL_STAGE) views
 	signoff run signoff/mvv.toml -D variant=$(FINAL_VARIANT) -j $(SIGNOFF_THREADS) --out build/signoff/mvv; \
 	  verdict=$$?; $(MAKE) own-checks; checks=$$?; exit $$((verdict || checks))
 
-# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC
+# Hand-off views from the final database: GDS, LEF, Liberty at each sign-off
+# corner, netlists, SPEF, stand-alone SDC of each mode and the pin list. Each
+# timing model is written in a session of its own, from the stand-alone SDC.
 VIEWS = build/views
+VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
+VIEW_SETTINGS = MVV_RESULTS=$(FINAL_RESULTS) MVV_VIEWS=$(VIEWS)
+
 views: $(FINAL_STAGE)
-	MVV_CORNER=slow MVV_RESULTS=$(FINAL_RESULTS) MVV_VIEWS=$(VIEWS) openroad -no_init -exit scripts/write_views.tcl
-	MVV_CORNER=fast MVV_RESULTS=$(FINAL_RESULTS) MVV_VIEWS=$(VIEWS) openroad -no_init -exit scripts/write_views.tcl
-	cp flow/pins_north.csv $(VIEWS)/mvv_pins_north.csv
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/mvv.gds
+	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/mvv.spef
+	$(VIEW_SETTINGS) openroad -no_init -exit scripts/write_abstract.tcl
+	for mode in $(VIEW_MODES); do \
+	  MVV_MODE=$$mode $(VIEW_SETTINGS) openroad -no_init -exit scripts/write_view_sdc.tcl || exit 1; done
+	for corner in $(VIEW_CORNERS); do \
+	  MVV_CORNER=$$corner $(VIEW_SETTINGS) openroad -no_init -exit scripts/write_views.tcl || exit 1; done
+
+# Every view read back once by the tool that takes it, against the database
+check-views:
+	python3 scripts/check_views.py --views $(VIEWS) --odb $(FINAL_RESULTS)/6_final.odb

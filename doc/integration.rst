@@ -1,13 +1,226 @@
 MVV integration notes
 =====================
 
-MVV is handed to chip integration as one hard block. This page lists what the chip needs to
-know beyond the interface specification (MVV interface).
+MVV is one flat hard block of [run10: 248.778 x 157.140 um] that abuts the motion
+estimator (ME) along its north edge. Its surface and vector ports face the ME there, and the
+AHB-Lite, clock, reset and scan pins sit on the south edge. What is seen at the pins is
+specified in the MVV interface. Figures marked with a run were measured on that run's final
+database and will change with the closing run.
+
+Motion estimator side
+---------------------
+
+Pin list and its check
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 389 north pins sit in the ME's order, one pin per slot, from slot 0 at the west end (MVV
+interface, section Pin placement). The slot list is ``flow/pins_north.csv``. The flow places
+the pins from it, and ``scripts/check_pins.tcl`` checks the routed database against it: each
+slot must lie strictly east of the one before on the north edge, and every other signal pin
+must be on the south edge.
+
+.. code-block:: text
+
+    openroad -no_init -exit -db build/flow/results/asap7/mvv/eco/6_final.odb scripts/check_pins.tcl
+
+The hand-off pin list ``build/views/mvv_pins.csv`` gives every pin as placed in the final
+database, one line each, with its edge, slot, name, layer and the centre of its shape in um
+from the block's lower left corner. South pins are numbered from west to east. The ME owner can
+compare it line by line with the ME's own list. ``make check-views`` runs the same script with
+``MVV_PIN_LIST=build/views/mvv_pins.csv``, which then also holds the layer and centre of every
+listed pin to the database.
+
+.. code-block:: text
+
+    edge,slot,pin,layer,x_um,y_um
+    north,0,sp_data[0],M5,3.3240,156.9400
+    north,1,sp_data[16],M5,3.9480,156.9400
+
+Abutment
+~~~~~~~~
+
+Every north pin is an M5 shape 0.024 um wide and 0.4 um long that touches the north edge of
+the outline. The pins sit at a 0.624 um pitch [run10: slot 0 at x = 3.324 um, slot 388 at
+245.436 um]. The ME's pins must lie on the same x positions, also on M5, so that each pair is
+joined by a straight M5 wire across the boundary. The block's obstructions reach the north
+edge, so nothing of the ME may extend south of it.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside MVV, at SS
+     - Clock
+   * - ``sp_data``, ``sp_hdr``, ``sp_sof``, ``sp_valid``, ``vp_ready`` (in)
+     - 356 ps of the 889 ps period, minimum 0
+     - ``core_clk``
+   * - ``vp_data``, ``vp_valid``, ``sp_ready`` (out)
+     - 400 ps, minimum 0
+     - ``core_clk``
+   * - AHB-Lite inputs and outputs
+     - 1.0 ns of the 2.0 ns period, minimum 0
+     - ``fab_clk``
+
+The budgets count from the mean arrival of the clock at MVV's port registers, not from the
+clock pin. That arrival is the block's own insertion delay, measured from the clock pin with no
+driver on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, port registers
+     - [run10: 344.2 ps]
+     - [run10: 272.3 ps]
+     - [run10: 231.0 ps]
+   * - ``fab_clk``, port registers
+     - [run10: 136.4 ps]
+     - [run10: 103.2 ps]
+     - [run10: 84.6 ps]
+
+So at SS an ME output must be valid at MVV's ``sp_data`` pins 533 ps (889 - 356) after the
+``core_clk`` edge has reached MVV's port registers, which is [run10: 344.2 ps] after it has
+reached MVV's ``core_clk`` pin. The timing models carry this insertion delay in their arcs, so
+the chip times the ports with them and needs no correction.
+
+Handshake
+~~~~~~~~~
+
+Both ports follow the usual valid/ready rule (MVV interface, section Ports). A transfer happens
+on every rising edge of ``core_clk`` at which valid and ready are both high. ``sp_ready`` and
+``vp_valid`` come from registers, gated only by the synchronized core reset, so no path runs
+from an MVV input to either of them within a cycle. ``vp_ready`` acts on MVV's output register in the cycle in which it is
+high. The ME may hold ``sp_valid`` high while ``sp_ready`` is low. During a core reset
+``sp_ready`` and ``vp_valid`` are low from its first cycle, so no transfer completes.
+
+Top level
+---------
+
+Clocks
+~~~~~~
+
+``core_clk`` and ``fab_clk`` enter on the south edge and are asynchronous to each other. Each
+has its own tree inside MVV, which starts at the pin, so the chip balances its own tree to
+MVV's insertion delay. Over all registers the mean insertion is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, 0.63 V, 100 C
+     - TT, 0.70 V, 25 C
+     - FF, 0.77 V, 0 C
+   * - ``core_clk``
+     - [run10: 349.2 ps]
+     - [run10: 276.4 ps]
+     - [run10: 234.4 ps]
+   * - ``fab_clk``
+     - [run10: 135.6 ps]
+     - [run10: 102.8 ps]
+     - [run10: 84.5 ps]
+
+These are means of the early and late arrival of the rising edge, with the 5% derate, measured
+on ``mvv.spef``. The timing models give the shortest and longest path of each tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pin (``core_clk``
+at SS [run10: 217.0 and 404.2 ps] for the rising edge). The view script leaves these as
+``write_timing_model`` writes them.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``ahb_hresetn`` are active low and may be asserted and released at any time.
+Each is synchronized inside, so the chip needs no synchronizer for them, and it leaves their
+arcs in the timing models untimed (``set_false_path -from``), because inside MVV their paths
+are held only to the crossing bound. Either domain may be
+reset alone (MVV interface, section Reset of one domain alone). With ``test_mode`` high the
+synchronizers are bypassed and the pins drive the reset nets directly.
+
+Supply straps
+~~~~~~~~~~~~~
+
+The supply pins are the block's M9 straps, and the chip's grid must land on them. M9 runs
+north to south and M8 east to west, both 1.6 um wide at a pitch of 21.6 um, with a VSS and a
+VDD strap 3.2 um apart in each pitch (``flow/pdn.tcl``). An M7 strap of 0.544 um lies under
+each M9 strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Net
+     - Straps
+     - Position of the first, um
+   * - M9 (pins)
+     - VSS
+     - [run10: 12]
+     - [run10: x = 5.36 to 6.96, y = 2.151 to 155.760]
+   * - M9 (pins)
+     - VDD
+     - [run10: 11]
+     - [run10: x = 8.56 to 10.16, y = 2.151 to 154.989]
+   * - M8
+     - VSS
+     - [run10: 8]
+     - [run10: y = 2.96 to 4.56, x = 5.36 to 244.56]
+   * - M8
+     - VDD
+     - [run10: 7]
+     - [run10: y = 6.16 to 7.76, x = 8.56 to 226.16]
+
+MVV is held to a static drop of 3% on each rail, with 3 mW for each 64x256 macro and 1 mW for
+each 256x64 macro, fed at the M9 pins. The chip's own drop adds to it, so the chip's budget
+must leave room for both.
+
+Keep-outs
+~~~~~~~~~
+
+The LEF covers M1 to M9 with one obstruction each, [run10: from x = 2.16 to 246.618 um] over
+the full height, so the chip routes nothing across MVV, not even on M8 and M9. The
+threshold-voltage implant layers are obstructed over the same area. Only the strips of 2.16 um
+along the east and west edges are left free.
+
+Scan
+~~~~
+
+Scan shift runs at 200 MHz with ``test_mode`` and ``scan_en`` high, and both pins must be low in
+functional operation. The eight chains are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Clock
+     - ``scan_out``
+   * - 0
+     - [run10: 1,459]
+     - ``fab_clk`` for the first [run10: 215], then ``core_clk``
+     - inverted
+   * - 1, 3, 6
+     - [run10: 1,462, 1,460, 1,460]
+     - ``core_clk``
+     - true
+   * - 2, 4, 5, 7
+     - [run10: 1,457, 1,459, 1,459, 1,459]
+     - ``core_clk``
+     - inverted
+
+Chain 0 passes from ``fab_clk`` to ``core_clk`` through one lockup latch, ``scan_lockup_0``
+(DLLx1, clocked by ``fab_clk``). The shift constraints time both clocks as one 200 MHz clock
+across that latch, so the tester drives them in phase.
+Inverted means that a chain holds an odd number of inverting scan flops (SDFH has only QN).
+Chain lengths are from the flow's ``scan_chains.txt`` report.
 
 Views
 -----
 
-``make views`` writes them into ``build/views`` from the final database:
+``make views`` writes the views into ``build/views`` from the final database, and
+``make check-views`` reads each of them once with the tool that takes it.
 
 .. list-table::
    :header-rows: 1
@@ -15,56 +228,55 @@ Views
    * - File
      - Contents
    * - ``mvv.gds``
-     - layout, with the ASAP7 cells as references and the SRAM macros as the kit's abstracts
+     - layout, with the ASAP7 cells as references. The SRAM cells are empty, because the kit
+       ships no layout for them.
    * - ``mvv.lef``
-     - abstract, pins on M5, supply pins on the M9 straps
-   * - ``mvv_slow.lib``, ``mvv_fast.lib``
-     - timing models at SS 0.63 V 100 C and FF 0.77 V 25 C, each written in a session with
-       only its own corner loaded
+     - abstract: outline, every signal pin on M5, the supply pins on the M9 straps, and one
+       obstruction per layer
+   * - ``mvv_SS.lib``, ``mvv_TT.lib``, ``mvv_FF.lib``
+     - timing models at the kit's corners, with the longest clock-to-output arcs
+   * - ``mvv_SS_min.lib``, ``mvv_TT_min.lib``, ``mvv_FF_min.lib``
+     - the same with the shortest clock-to-output arcs, for hold
    * - ``mvv.v``
-     - final netlist, with scan and the clock tree
+     - final netlist, with scan, the clock tree, fill and taps
+   * - ``mvv_pg.v``
+     - the same with supply pins, for LVS at the top
    * - ``mvv.spef``
-     - parasitics extracted with the platform's RCX rules
-   * - ``mvv.sdc``
-     - functional-mode constraints (``constraints/mvv_func.sdc``) as written from the final database
-   * - ``mvv_pins_north.csv``
-     - the north pin list, one slot per line
+     - parasitics of the final database
+   * - ``mvv_func.sdc``, ``mvv_shift.sdc``
+     - stand-alone constraints of each mode, generated from ``constraints/``
+   * - ``mvv_pins.csv``
+     - every signal pin with its edge, slot, layer and centre
 
-The timing models are written without the port drivers of our SDC, because
-``write_timing_model`` would count a driver into every arc. The SRAM views are typical only,
-so every figure that rests on them is an estimate.
+The corners are those of the kit's Liberty files that sign-off reads, SS at 0.63 V and 100 C,
+TT at 0.70 V and 25 C, FF at 0.77 V and 0 C. The SRAM views are typical only (0.70 V, 25 C),
+and every corner uses them with a derate of 10%, so every figure through a macro is an
+estimate. ASAP7 has one set of extraction rules, so ``mvv.spef`` serves all three corners, as
+it does in sign-off, whose own extraction held the same parasitics [run10: net for net, apart
+from the escaping of names].
 
-Placement in the chip
----------------------
+Each timing model is written in an OpenROAD session with only its own corner loaded, from
+``mvv_func.sdc``. That file has no driver on any input, because ``write_timing_model`` counts
+a driver into every arc, and its port delays stand against the clock pins. A budget against a
+register's clock pin had added [run10: up to 28 ps] to the clock-to-output arcs at SS.
+``write_timing_model`` leaves out ``set_timing_derate`` and writes one
+clock-to-output arc per output. The view script therefore moves each arc by what the 5% derate
+(and 10% on the SRAMs) changes at its port, and writes the shortest derated clock-to-output
+into the ``_min`` file. In OpenSTA both are read for one corner:
 
-The block abuts the motion estimator along its north edge, where the 389 surface and vector
-pins sit at a 0.624 um pitch on M5 in the slots of the pin list. The ME's pins must follow the
-same order. The south edge carries the AHB-Lite, clock, reset and scan pins in its western
-part, at 0.720 um. The east and west edges have no pins.
+.. code-block:: text
 
-Clocks and resets
------------------
+    read_liberty -corner SS -max mvv_SS.lib
+    read_liberty -corner SS -min mvv_SS_min.lib
 
-``core_clk`` and ``fab_clk`` enter at the south edge and are asynchronous to each other. The
-block's own trees start at the pins, so the chip balances to the block's insertion delay, which
-the timing models carry. Port budgets count from the mean clock arrival at the port registers:
-356 ps of input delay and 400 ps of output delay for the ME ports at 889 ps, and 1.0 ns each way
-for AHB-Lite at 2.0 ns.
+The derates are inside the models, so the chip sets a derate of 1.0 on the MVV instance. A
+chip that reads only ``mvv_CORNER.lib`` gets setup and input hold as the full netlist has them,
+but takes the longest
+clock-to-output for hold at MVV's outputs, which was up to [run10: 343 ps] later than the
+shortest at SS.
 
-``core_rst_n`` and ``ahb_hresetn`` may be asserted and released at any time. Both are
-synchronized inside on both edges, so the chip needs no reset synchronizer for them.
-
-Test
-----
-
-Scan shift runs at 200 MHz with ``test_mode`` and ``scan_en`` high. Chain 0 starts in the
-``fab_clk`` domain and passes into ``core_clk`` through one lockup latch. The other seven
-chains are ``core_clk`` only. In functional mode both test pins must be tied low.
-
-Power
------
-
-The supply pins are the M9 straps, 1.6 um wide, a VDD and a VSS strap every 21.6 um. The chip's grid
-must land on them. The requirement sets a static drop limit of 3% per rail for this block,
-with 3 mW for each 64x256 macro and 1 mW for each 256x64 macro. The chip's own grid drop adds
-to the block's, so the chip owner shares the chip-level budget between the levels.
+``make check-views`` compares, at each corner, the worst setup and hold slack at every port of
+the models in an empty top with those of ``mvv.v`` and ``mvv.spef``, both under the port
+constraints of ``mvv_func.sdc``. The tolerance is 5 ps. The reset pins are left out, because
+their paths are under the crossing bound, which a model cannot carry. The worst difference was
+[run10: 3.4 ps at SS, at an output].
