@@ -89,9 +89,9 @@ eco: finish
 	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 	  $(STAGE) write eco $(FLOW_RESULTS) $(ECO_INPUTS); fi
 
-# Threshold swaps on the ECO's routed database, tried on run10: timing then
-# passed, but 9 M2 wires of the database went missing from the GDS, so it is
-# not part of the ECO stage
+# Threshold swaps on the ECO's routed database, then its final report and GDS
+# again. Kept apart from the ECO stage after run10, where the swapped database
+# was written after extraction and its GDS lacked 9 M2 wires.
 eco-swap:
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_1_eco_swap && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds

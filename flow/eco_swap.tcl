@@ -28,7 +28,7 @@ report_worst_slack -min
 # to their SLVT twin, for at most four rounds. The margin covers the gap
 # between this extraction and sign-off's, which read that path 22 ps worse.
 set mvv_swap_margin 30
-set swapped 0
+set swaps {}
 for {set round 0} {$round < 4} {incr round} {
   set paths [find_timing_paths -path_delay max -slack_max $mvv_swap_margin -group_path_count 200 -endpoint_path_count 1]
   if {[llength $paths] == 0} break
@@ -44,7 +44,6 @@ for {set round 0} {$round < 4} {incr round} {
       if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $name]} continue
 
       # The clock tree keeps its threshold: its buffers lie on the path too.
-      # A swapped tree buffer also lost wires of its net from the GDS (run10).
       set on_clock 0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -55,15 +54,25 @@ for {set round 0} {$round < 4} {incr round} {
       if {$twin eq "NULL"} continue
       $inst swapMaster $twin
       utl::info FLW 941 "mvv eco swap: [$inst getName] $name to [$twin getName]"
-      incr swapped
+      lappend swaps [$inst getName] [$twin getName]
       incr changed
     }
   }
   if {$changed == 0} break
 }
-utl::info FLW 942 "mvv eco swap: $swapped cells swapped"
+utl::info FLW 942 "mvv eco swap: [expr {[llength $swaps] / 2}] cells swapped"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The swaps go into a second copy of the routed database, read from disk.
+# extract_parasitics has rewritten this session's wires as chained paths
+# without the router's patches, and KLayout draws the end of such a path short
+# of the segment extension that OpenDB keeps (run10's GDS lacked 9 M2 wires).
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(RESULTS_DIR)/6_1_fill.odb
+set routed_block [[$routed getChip] getBlock]
+foreach {name master} $swaps {
+  [$routed_block findInst $name] swapMaster [$routed findMaster $master]
+}
+odb::write_db $routed $::env(RESULTS_DIR)/6_1_fill.odb

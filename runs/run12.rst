@@ -107,3 +107,27 @@ cells legalized around locked ones. After ``global_route -end_incremental`` the 
 30% with 36 GB in use, since it routed every net again on top of the wires that were kept.
 The run was stopped. The ECO stage therefore removes every signal wire when it has touched
 any net, as in run10, and keeps the routing when it has touched none.
+
+Threshold swap and the GDS
+--------------------------
+
+The 9 M2 wires that run10's swapped database lost from its GDS were traced on run10's flow
+database with the same 79 swaps. The swap is not the cause. ``flow/eco_swap.tcl`` ran
+``extract_parasitics`` and then wrote the database of the same session, and extraction
+re-encodes every wire: each run of points between vias becomes one chained path, and the
+router's patches are dropped (154,946 RECT statements in the DEF before, 508 after). OpenDB
+draws each segment of a chained path with its own 9 nm end extension, KLayout draws the
+chain as one path with one extension, so where a last segment is shorter than 9 nm and ends
+with extension 0 the sliver beyond the path's end is missing from the GDS. At the first
+reported spot, M2 at (170.436, 16.695) on ``net7213``, the database held 170.352 to 170.439
+um and the GDS path ended at 170.433 um, and KLayout's stream log warned "Joining path (or
+parts of it) because of short-edged begin or end segments" nine times. Loading the database,
+extracting and writing it reproduces the chained DEF with no swap at all.
+
+The swap now chooses its cells after extraction and applies them to a second copy of the
+routed database read from disk, which it writes. With that, sign-off's ``lvs`` (7 of 7) and
+``routing`` (6 of 6) passed on the swapped database, and the written DEF differs from the
+unswapped one only in the 79 component lines. The ECO stage writes its database after a new
+route in the usual case, but when it has touched no net it writes the database of its
+extracting session, which would carry the same fault. That path was not taken in run13 and
+is listed as open.

@@ -104,16 +104,23 @@ pytest and then runs the test command:
 It runs the reference model's tests, `signoff run signoff/mvv.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check
 (`scripts/check_floorplan.py`) and `signoff run --early` on the placed database. A clean
-clone took 26 minutes at four threads. `make signoff` builds everything to GDS, runs the ECO
-stage on the routed database, writes the hand-off views (`make views`) and runs the whole
-sign-off and our own checks (`make own-checks`: GCell usage, pin slots, SLVT share and
-utilization, clock skew and insertion at each corner, scan shift simulation, four-state reset
-simulation). A clean build to sign-off took about 4 hours at eight threads, most of it in the two
-detailed routes. The flow stages are `make synth floorplan place cts route
-finish eco`. The ECO stage runs `flow/eco.tcl` (repairs and a new route) and then
-`flow/eco_swap.tcl` (threshold swaps on the routed database). The first six keep their databases in `build/flow/results/asap7/mvv/base` and the
-ECO stage in `.../eco`; each is rebuilt when the content of its inputs changes.
-`FINAL_VARIANT=base` signs off and hands over the flow's own database instead of the ECO's.
+clone of 32ce347 took 21 minutes at four threads.
+
+`make signoff` builds everything to GDS, runs the ECO stage on the routed database, writes
+the hand-off views (`make views`) and runs the whole sign-off and our own checks (`make
+own-checks`: GCell usage in each direction, pin slots, SLVT share and utilization, clock skew
+and insertion at each corner, the input-port report, scan shift simulation, four-state reset
+simulation). `make check-views` reads every view back. The flow stages are `make synth
+floorplan place cts route finish eco`. The first six keep their databases in
+`build/flow/results/asap7/mvv/base`, and the ECO stage (`flow/eco.tcl`: slew, output port
+buffers and hold at a 2 ps margin, then a new route if it changed anything) in `.../eco`.
+Each stage is rebuilt when the content of its inputs changes. `FINAL_VARIANT=base` signs off
+and hands over the flow's own database instead of the ECO's. `make eco-swap`
+(`flow/eco_swap.tcl`, threshold swaps on the routed database) is not part of the flow.
+
+Our own timing aids: `scripts/slack_dump.tcl` and `scripts/correlate.py` compare the flow's
+slack with sign-off's endpoint by endpoint, and `scripts/port_paths.tcl` lists every input
+port with its loads and slack.
 
 ## Where things are
 
