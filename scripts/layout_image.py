@@ -66,7 +66,9 @@ for entry in components.split(";"):
         label = ("SB" if "bank" in name else "LB") + (index.group(1) if index else "")
         macros.append((label, x0 + width / 2, y0 + height / 2))
     else:
-        unit = name.split("/")[0] if "/" in name else "top"
+        # Tree and repair buffers named after a net of a unit count with the top level
+        prefix = name.split("/")[0] if "/" in name else "top"
+        unit = prefix if re.fullmatch(r"u_\w+", prefix) else "top"
         total = centres.setdefault(unit, [0.0, 0.0, 0])
         total[0] += x0
         total[1] += y0
