@@ -1,11 +1,11 @@
 MVV integration notes
 =====================
 
-MVV is one flat hard block of [run10: 248.778 x 157.140 um] that abuts the motion
+MVV is one flat hard block of 248.778 x 157.140 um that abuts the motion
 estimator (ME) along its north edge. Its surface and vector ports face the ME there, and the
 AHB-Lite, clock, reset and scan pins sit on the south edge. What is seen at the pins is
-specified in the MVV interface. Figures marked with a run were measured on that run's final
-database and will change with the closing run.
+specified in the MVV interface. Figures were measured on the final database of run13 unless
+a run is named beside them.
 
 Motion estimator side
 ---------------------
@@ -40,8 +40,8 @@ Abutment
 ~~~~~~~~
 
 Every north pin is an M5 shape 0.024 um wide and 0.4 um long that touches the north edge of
-the outline. The pins sit at a 0.624 um pitch [run10: slot 0 at x = 3.324 um, slot 388 at
-245.436 um]. The ME's pins must lie on the same x positions, also on M5, so that each pair is
+the outline. The pins sit at a 0.624 um pitch (slot 0 at x = 3.324 um, slot 388 at
+245.436 um). The ME's pins must lie on the same x positions, also on M5, so that each pair is
 joined by a straight M5 wire across the boundary. The block's obstructions reach the north
 edge, so nothing of the ME may extend south of it.
 
@@ -76,16 +76,16 @@ driver on it:
      - TT
      - FF
    * - ``core_clk``, port registers
-     - [run10: 344.2 ps]
-     - [run10: 272.3 ps]
-     - [run10: 231.0 ps]
+     - 392.0 ps
+     - 304.9 ps
+     - 255.4 ps
    * - ``fab_clk``, port registers
-     - [run10: 136.4 ps]
-     - [run10: 103.2 ps]
-     - [run10: 84.6 ps]
+     - 140.4 ps
+     - 106.9 ps
+     - 88.2 ps
 
 So at SS an ME output must be valid at MVV's ``sp_data`` pins 533 ps (889 - 356) after the
-``core_clk`` edge has reached MVV's port registers, which is [run10: 344.2 ps] after it has
+``core_clk`` edge has reached MVV's port registers, which is 392.0 ps after it has
 reached MVV's ``core_clk`` pin. The timing models carry this insertion delay in their arcs, so
 the chip times the ports with them and needs no correction.
 
@@ -117,17 +117,17 @@ MVV's insertion delay. Over all registers the mean insertion is:
      - TT, 0.70 V, 25 C
      - FF, 0.77 V, 0 C
    * - ``core_clk``
-     - [run10: 349.2 ps]
-     - [run10: 276.4 ps]
-     - [run10: 234.4 ps]
+     - 395.2 ps
+     - 308.1 ps
+     - 258.5 ps
    * - ``fab_clk``
-     - [run10: 135.6 ps]
-     - [run10: 102.8 ps]
-     - [run10: 84.5 ps]
+     - 139.8 ps
+     - 106.7 ps
+     - 88.3 ps
 
 These are means of the early and late arrival of the rising edge, with the 5% derate, measured
 on ``mvv.spef``. The timing models give the shortest and longest path of each tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pin (``core_clk``
-at SS [run10: 217.0 and 404.2 ps] for the rising edge). The view script leaves these as
+at SS 286.8 and 429.3 ps for the rising edge). The view script leaves these as
 ``write_timing_model`` writes them.
 
 Resets
@@ -157,20 +157,20 @@ each M9 strap.
      - Position of the first, um
    * - M9 (pins)
      - VSS
-     - [run10: 12]
-     - [run10: x = 5.36 to 6.96, y = 2.151 to 155.760]
+     - 12
+     - x = 5.36 to 6.96, y = 2.151 to 155.760
    * - M9 (pins)
      - VDD
-     - [run10: 11]
-     - [run10: x = 8.56 to 10.16, y = 2.151 to 154.989]
+     - 11
+     - x = 8.56 to 10.16, y = 2.151 to 154.989
    * - M8
      - VSS
-     - [run10: 8]
-     - [run10: y = 2.96 to 4.56, x = 5.36 to 244.56]
+     - 8
+     - y = 2.96 to 4.56, x = 5.36 to 244.56
    * - M8
      - VDD
-     - [run10: 7]
-     - [run10: y = 6.16 to 7.76, x = 8.56 to 226.16]
+     - 7
+     - y = 6.16 to 7.76, x = 8.56 to 226.16
 
 MVV is held to a static drop of 3% on each rail, with 3 mW for each 64x256 macro and 1 mW for
 each 256x64 macro, fed at the M9 pins. The chip's own drop adds to it, so the chip's budget
@@ -179,7 +179,7 @@ must leave room for both.
 Keep-outs
 ~~~~~~~~~
 
-The LEF covers M1 to M9 with one obstruction each, [run10: from x = 2.16 to 246.618 um] over
+The LEF covers M1 to M9 with one obstruction each, from x = 2.16 to 246.618 um over
 the full height, so the chip routes nothing across MVV, not even on M8 and M9. The
 threshold-voltage implant layers are obstructed over the same area. Only the strips of 2.16 um
 along the east and west edges are left free.
@@ -198,15 +198,15 @@ functional operation. The eight chains are:
      - Clock
      - ``scan_out``
    * - 0
-     - [run10: 1,459]
-     - ``fab_clk`` for the first [run10: 215], then ``core_clk``
-     - inverted
-   * - 1, 3, 6
-     - [run10: 1,462, 1,460, 1,460]
+     - 1,460
+     - ``fab_clk`` for the first 216, then ``core_clk``
+     - true
+   * - 1, 5
+     - 1,460, 1,460
      - ``core_clk``
      - true
-   * - 2, 4, 5, 7
-     - [run10: 1,457, 1,459, 1,459, 1,459]
+   * - 2, 3, 4, 6, 7
+     - 1,459, 1,461, 1,457, 1,459, 1,459
      - ``core_clk``
      - inverted
 
@@ -252,13 +252,13 @@ The corners are those of the kit's Liberty files that sign-off reads, SS at 0.63
 TT at 0.70 V and 25 C, FF at 0.77 V and 0 C. The SRAM views are typical only (0.70 V, 25 C),
 and every corner uses them with a derate of 10%, so every figure through a macro is an
 estimate. ASAP7 has one set of extraction rules, so ``mvv.spef`` serves all three corners, as
-it does in sign-off, whose own extraction held the same parasitics [run10: net for net, apart
-from the escaping of names].
+it does in sign-off, whose own extraction held the same parasitics on run10, net for net, apart
+from the escaping of names.
 
 Each timing model is written in an OpenROAD session with only its own corner loaded, from
 ``mvv_func.sdc``. That file has no driver on any input, because ``write_timing_model`` counts
 a driver into every arc, and its port delays stand against the clock pins. A budget against a
-register's clock pin had added [run10: up to 28 ps] to the clock-to-output arcs at SS.
+register's clock pin had added up to 28 ps (run10) to the clock-to-output arcs at SS.
 ``write_timing_model`` leaves out ``set_timing_derate`` and writes one
 clock-to-output arc per output. The view script therefore moves each arc by what the 5% derate
 (and 10% on the SRAMs) changes at its port, and writes the shortest derated clock-to-output
@@ -272,7 +272,7 @@ into the ``_min`` file. In OpenSTA both are read for one corner:
 The derates are inside the models, so the chip sets a derate of 1.0 on the MVV instance. A
 chip that reads only ``mvv_CORNER.lib`` gets setup and input hold as the full netlist has them,
 but takes the longest
-clock-to-output for hold at MVV's outputs, which was up to [run10: 343 ps] later than the
+clock-to-output for hold at MVV's outputs, which was up to 343 ps (run10) later than the
 shortest at SS.
 
 ``make check-views`` compares, at each corner, the worst setup and hold slack at every port of
