@@ -133,6 +133,36 @@ corner. Overflow is the global route's total. Area is the synthesized standard-c
      - not run
      - 70,547 at placement
      - not judged
+   * - ``run13``
+     - 2b38a39, tree at 32ce347
+     - GDS and ECO; sign-off cut off by the machine's shutdown
+     - +9.5 (ECO database)
+     - 0
+     - -3.87 before the ECO (sign-off, FF), 6,473 hold buffers in all
+     - 0
+     - 0 router violations; drc not finished
+     - 74,146 synthesized
+     - 16,256
+   * - ``run14``
+     - ddf29d5
+     - GDS, ECO, views, the whole sign-off (SIGNOFF OPEN with ``--record``, 27 checks passed)
+     - +9.5 (sign-off, ECO)
+     - 0 (sign-off, ECO)
+     - +1.7 (sign-off, ECO, FF), 6,473 hold buffers in all
+     - 0
+     - 0 router violations; drc passed
+     - 74,146 synthesized
+     - 16,256
+   * - ``run15``
+     - run14's global route, ``scripts/balance_grt_trial.tcl``
+     - global route only (trial of a clock balance)
+     - -23.2 (global route estimate, no setup repair)
+     - -194.7
+     - +9.7 after 876 hold buffers
+     - not judged
+     - not run
+     - 74,146 synthesized
+     - not judged
 
 Records
 -------
@@ -153,3 +183,9 @@ Records
   each direction and the port report.
 * ``run12.rst``: the first tree of the closing candidate, the correlation of the flow's
   slack with sign-off's, and the trial of an ECO that routes only the touched nets.
+* ``run13.rst``: the closing candidate with the registered vector count, the fixed outline and
+  the tree balanced by arrival, through the ECO.
+* ``run14.rst``: the release run, one ``make signoff`` from a fresh clone, with ``signoff run
+  --record`` and ``--release``.
+* ``run15.rst``: the tree's arrival balance repeated on the global route's parasitics, judged
+  at global route.
