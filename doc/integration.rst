@@ -4,7 +4,7 @@ MVV integration notes
 MVV is one flat hard block of 248.778 x 157.140 um that abuts the motion
 estimator (ME) along its north edge. Its surface and vector ports face the ME there, and the
 AHB-Lite, clock, reset and scan pins sit on the south edge. What is seen at the pins is
-specified in the MVV interface. Figures were measured on the final database of run13 unless
+specified in the MVV interface. Figures were measured on the final database of run14 unless
 a run is named beside them.
 
 Motion estimator side
@@ -173,8 +173,9 @@ each M9 strap.
      - y = 6.16 to 7.76, x = 8.56 to 226.16
 
 MVV is held to a static drop of 3% on each rail, with 3 mW for each 64x256 macro and 1 mW for
-each 256x64 macro, fed at the M9 pins. The chip's own drop adds to it, so the chip's budget
-must leave room for both.
+each 256x64 macro, fed at the M9 pins as ideal sources. Sign-off of run14 read 1.84% (12.9 mV,
+at the line buffer macro LB3) on VDD and 1.62% (11.4 mV) on VSS over the workload at TT, which
+leaves 1.16% of VDD and 1.38% of VSS for the chip's grid and bumps down to the M9 pins.
 
 Keep-outs
 ~~~~~~~~~
@@ -198,9 +199,9 @@ functional operation. The eight chains are:
      - Clock
      - ``scan_out``
    * - 0
-     - 1,460
-     - ``fab_clk`` for the first 216, then ``core_clk``
-     - true
+     - 1,459
+     - ``fab_clk`` for the first 215, then ``core_clk``
+     - inverted
    * - 1, 5
      - 1,460, 1,460
      - ``core_clk``
@@ -214,7 +215,8 @@ Chain 0 passes from ``fab_clk`` to ``core_clk`` through one lockup latch, ``scan
 (DLLx1, clocked by ``fab_clk``). The shift constraints time both clocks as one 200 MHz clock
 across that latch, so the tester drives them in phase.
 Inverted means that a chain holds an odd number of inverting scan flops (SDFH has only QN).
-Chain lengths are from the flow's ``scan_chains.txt`` report.
+Chain lengths are from the flow's ``scan_chains.txt`` report, and the polarity from the shift
+simulation of ``make own-checks`` on run14's final database.
 
 Views
 -----
@@ -279,4 +281,5 @@ shortest at SS.
 the models in an empty top with those of ``mvv.v`` and ``mvv.spef``, both under the port
 constraints of ``mvv_func.sdc``. The tolerance is 5 ps. The reset pins are left out, because
 their paths are under the crossing bound, which a model cannot carry. The worst difference was
-[run10: 3.4 ps at SS, at an output].
+3.8 ps at SS, 3.2 ps at TT and 2.9 ps at FF (run14), each at ``ahb_hrdata[0]`` for the rising
+edge in setup.

@@ -5,92 +5,106 @@ every 8x8 block and direction the motion estimator sends a 16x8 SAD surface. MVV
 how similar the surface is to itself at eight lattice offsets, finds its minima, and when the
 surface looks periodic it returns the candidate that agrees best with the neighbouring
 vectors. It accepts one surface every 8 cycles at 1.125 GHz and returns each vector within 36
-cycles. The block is one flat level on ASAP7, 75,059 synthesized cells and six SRAM macros,
+cycles. The block is one flat level on ASAP7, 74,146 synthesized cells and six SRAM macros,
 built with OpenROAD-flow-scripts and our own hooks.
 
-![Routed layout of run10: the surface banks at the south edge, the line buffers south-east](runs/routed_run10.png)
+![Final layout of run14, cells coloured by unit: the surface banks SB0 and SB1 at the south edge, the line buffers LB0 to LB3 south-east](runs/final_run14.png)
 
-**Status: not signed off.** run10 (commit 649ddc7, with its ECO stage) went from a
-clean build through scan, the clock trees, global and detailed routing (no overflow, no
-router violations), fill and GDS, then through the ECO stage, and the whole `signoff run`
-in `func` and `shift` at every corner gave SIGNOFF OPEN, with 27 checks passed and one setup endpoint at SS open (-35.5 ps). Our own checks pass except the
-plan's `core_clk` skew and insertion budgets, which stay open in `signoff/pending`.
+**Release 1.0: not signed off.** Release 1.0 is the commit that adds runs/run14.rst. Its release run, run14
+(runs/run14.rst), built the block from a fresh clone with one `make signoff`: every stage to
+GDS, the ECO, the hand-off views, the whole `signoff run` in `func` and `shift` at every
+corner, and our own checks. Sign-off passed 27 checks, among them slack at every corner and
+mode, electrical, DRC, LVS, routing, IR drop and power. It left `clocks` open, because the
+clock slew at TT is 68.2 ps against 60 ps on 13 registers. Our own checks pass but for the
+plan's `core_clk` skew at the slow corner (94.0 ps against 75 ps). Both misses stand in
+`signoff/pending`. The sign-off run inside `make signoff` also failed `record`, which still
+compared with run10's figures, and `signoff run --record` then wrote run14's and gave
+SIGNOFF OPEN. `signoff run --release`, where nothing may be open, gave SIGNOFF FAIL on
+`clocks` with 28 checks passed. The hand-off views (`make views`, doc/integration.rst) were
+written from this database, which is the best routed one so far.
 
-The RTL is frozen at commit bd38f8c (doc/plan.rst, RTL freeze). A later RTL change needs a
-reason from a sign-off report, a review finding or a failing test.
+The RTL was frozen at commit bd38f8c (doc/plan.rst, RTL freeze). Two changes followed, each
+with its reason: the vector counter steps from a registered transfer flag, after sign-off of
+run10 missed setup from `vp_ready` to its clock gate, and `u_minima`'s `ring_id`
+register and clock gate were removed because they reach no output (doc/design_review.rst,
+L3 and L4). The outline is fixed at run10's (doc/plan.rst, Floorplan).
 
 ## Targets and results
 
 Figures are sign-off's (`signoff run`) unless a row names our own script. Timing is in
 `func` mode at the slow corner unless a row says otherwise.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, slack open on one endpoint | run10 ECO, 649ddc7 |
-| core clock setup, `func` | 889 ps, uncertainty 27 ps, 5% OCV | -35.5 ps at SS on one endpoint (`vp_ready` to the count gate, TNS -35.5 ps), missed; +113.6 ps at TT, +191.6 ps at FF | run10 ECO, 649ddc7 |
-| hold, both modes | uncertainty 8 ps (core), 60 ps (fabric) | met in both modes at every corner, worst +7.6 ps at FF | run10 ECO, 649ddc7 |
-| `shift` mode setup | 5 ns | +2.19 ns SS (flow database) | run10, 649ddc7 |
-| slew and capacitance | Liberty limits | met at every corner, worst slew 0.295 ns against 0.32 ns and capacitance 16.9 fF against 23.0 fF at SS | run10 ECO, 649ddc7 |
-| clock slew and port registers (`clocks`) | 60 ps; 5% of the period from the mean | passed, 16 of 16 | run10 ECO, 649ddc7 |
-| DRC | no rule beyond a stock block's | passed (80 of 400 windows; 40,463 markers in 18 stock rules not judged) | run10 ECO, 649ddc7 |
-| LVS, routing | clean | passed: 0 opens, 0 shorts, 0 router violations | run10 ECO, 649ddc7 |
-| antennas | kit rules | none in ASAP7 (N/A) | run10 ECO, 649ddc7 |
-| static IR drop | at most 3% per rail | VDD 1.83% (12.8 mV), VSS 1.52% (10.7 mV) | run10 ECO, 649ddc7 |
-| power | reported | 78.38 mW at TT over the workload run | run10 ECO, 649ddc7 |
-| throughput | at least 125,000 surfaces per Mcycle | 125,000 | bench `workload`, 649ddc7 |
-| latency, row 0 to `vp_valid` | at most 36 cycles | 29 | bench `workload`, 649ddc7 |
-| coverage | 90% of lines and branches | 98.77% of lines, 95.09% of branches | bench, bd38f8c |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | bench, bd38f8c |
-| size | about 50,000 cells, `N_OFFSETS` 8 to 16 | 75,059 synthesized at `N_OFFSETS` = 8 | run10, 649ddc7 |
-| starting and final utilization | 46% | 46.0% at the floorplan, 49.4% final (`check_vt.py`) | run10 ECO, 649ddc7 |
-| SLVT share | at most 25% of cells | 10.9% (9,157 of 84,392 cells) (`check_vt.py`) | run10 ECO, 649ddc7 |
-| global route overflow | 0 | 0 (`congestion.py`) | run10, 649ddc7 |
-| GCells above 90% usage | at most 5% | 0.10% over all layers, 5.03% in the worse direction (`congestion.py`) | run10, 649ddc7 |
-| north pin slots | every pin in its listed slot | 389 of 389 (`check_pins.tcl`) | run10 ECO, 649ddc7 |
-| scan | eight chains, near-equal | 8 chains of 1,457 to 1,462 flops; shift simulation passes | run10 ECO, 649ddc7 |
-| four-state reset simulation | no unknown control output | 0 unknown samples (`xprop_sim.py`) | run10 ECO, 649ddc7 |
-| `core_clk` skew, slow and fast | 75 ps and 60 ps (doc/plan.rst) | 102.9 ps and 70.3 ps, missed (`check_clock.tcl`) | run10 ECO, 649ddc7 |
-| `core_clk` insertion, slow and fast | 500 ps and 300 ps | 506.6 ps, missed, and 281.4 ps | run10 ECO, 649ddc7 |
-| `fab_clk` skew and insertion | 50/300 ps slow, 40/180 ps fast | 18.0/196.8 ps and 9.0/95.9 ps | run10 ECO, 649ddc7 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, `clocks` open (`signoff run --record`) | run14 |
+| core clock setup, `func` | 889 ps, uncertainty 27 ps, 5% OCV | +9.5 ps at SS, +153.6 ps at TT, +218.4 ps at FF | run14 |
+| hold, both modes | uncertainty 8 ps (core), 60 ps (fabric) | met at every corner, worst +1.7 ps at FF | run14 |
+| `shift` mode setup | 5 ns | +2.19 ns at SS | run14 |
+| slew and capacitance | Liberty limits | met at every corner, worst slew 0.255 ns against 0.32 ns, capacitance 18.6 fF against 23.0 fF | run14 |
+| clock slew (`clocks`) | 60 ps at TT | 68.2 ps on 13 of 11,675 clock pins, missed | run14 |
+| port registers (`clocks`) | 5% of the period (44.5 ps) from the mean | 27.3 ps at SS | run14 |
+| DRC | no rule beyond a stock block's | passed (80 of 400 windows; 40,648 markers in 17 stock rules not judged) | run14 |
+| LVS, routing | clean | passed: 0 opens, 0 shorts, 0 router violations | run14 |
+| antennas | kit rules | none in ASAP7 (N/A) | run14 |
+| static IR drop | at most 3% per rail | VDD 1.84% (12.9 mV), VSS 1.62% (11.4 mV) | run14 |
+| power | reported | 80.74 mW at TT over the workload run | run14 |
+| throughput | at least 125,000 surfaces per Mcycle | 125,000 | bench `workload`, run14 |
+| latency, row 0 to `vp_valid` | at most 36 cycles | 29 | bench `workload`, run14 |
+| coverage | 90% of lines and branches | 98.77% of lines, 95.07% of branches | run14 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run14 |
+| size | about 50,000 cells, `N_OFFSETS` 8 to 16 | 74,146 synthesized at `N_OFFSETS` = 8, 69,921 without buffers and ties (sign-off `size`) | run14 |
+| die area | 38,700 to 39,100 um2 | 39,093 um2 | run14 |
+| starting and final utilization | 46% | 45.7% at the floorplan, 49.0% final (`check_vt.py`) | run14 |
+| SLVT share | at most 25% of cells | 10.7% (8,640 of 80,949 cells) (`check_vt.py`) | run14 |
+| global route overflow | 0 | 0 (`congestion.py`) | run14 |
+| GCells above 90% usage | at most 5% in each direction | horizontal 3.69%, vertical 0.21%, all layers 0.16%, on the ECO's global route (`congestion.py`) | run14 |
+| north pin slots | every pin in its listed slot | 389 of 389 (`check_pins.tcl`) | run14 |
+| scan | eight chains, near-equal | 8 chains of 1,457 to 1,461 flops; shift simulation passes | run14 |
+| four-state reset simulation | no unknown control output | 0 unknown samples (`xprop_sim.py`) | run14 |
+| `core_clk` skew, slow and fast | 75 ps and 60 ps (doc/plan.rst) | 94.0 ps, missed, and 56.1 ps (`check_clock.tcl`) | run14 |
+| `core_clk` insertion, slow and fast | 500 ps and 300 ps | 467.8 ps and 265.6 ps | run14 |
+| `fab_clk` skew and insertion | 50/300 ps slow, 40/180 ps fast | 19.7/205.8 ps and 11.7/101.7 ps | run14 |
+| hand-off views | read back by their tools | passed, timing models within 3.8 ps of the netlist with SPEF (`make check-views`) | run14 |
 
 ## Open items
 
-* Setup at SS misses by 35.5 ps on one endpoint, `vp_ready` to the enable of `u_cdc`'s
-  count gate. The ECO's hold repair put a HB4xp67 delay cell (110 ps at SS) on `vp_ready`
-  ahead of its fan-out, to mend a hold path into `u_outq` that then kept 36.7 ps to spare at
-  FF. `make eco-swap` (`flow/eco_swap.tcl`) swaps the LVT cells of such paths to SLVT without
-  touching placement or routing. On run10 it met setup, but sign-off's `lvs` then found 9 M2
-  wires of the database missing from the GDS, whose cause was not traced, so it is not part
-  of the flow. The next step is a hold repair that places its delay cells after the fan-out
-  point, on the hold path alone. The item stands in `signoff/pending`.
-* Clock skew and insertion delay of `core_clk` miss the plan's budgets (doc/plan.rst, Timing
-  budgets) on run10's ECO database: skew 102.9 ps at the slow corner and 70.3 ps at the fast one, against 75 and 60 ps, and insertion 506.6 ps slow against 500 ps. `scripts/check_clock.tcl` measures them over every flop and
-  latch. The tree builder balances the gated branches by level, not by arrival. On run09's
-  tree database the resolver's gated subtree took 188 ps from its gate to its flops against
-  110 ps for `u_minima`'s `late_sad`. Sign-off's `clocks` check, which judges the port
-  registers and the clock slew, passes, and so do setup and hold with the real tree. The
-  item stands in `signoff/pending`.
-* Two control mutants survive the bench (the bars pass, 30 of 30 and 18 of 20). Both were
-  traced by reading the RTL and by a side-by-side simulation of each mutant against the
-  unmutated RTL (2.5 million cycles a mutant, random traffic and frequent core resets, with
-  every port compared each cycle), which was run outside the repository and is not kept.
-  Neither changed a port. Mutant 108 (the `u_minima` ring id loaded on readback rows 0 to 6
-  instead of row 7) changes `ring_id`, but `u_decision` holds it in `surface_id` for one
-  cycle only, in which nothing reads it, before the resolver's id replaces it. Mutant 95
-  (`u_ingest` `rb_valid` high in reset) can give one spurious ring result after reset,
-  which the next real pass overwrites before any decision uses it. No test can catch either.
-* By the same reasoning, `u_minima`'s `ring_id` register and its clock gate do not reach an
-  output: the resolver's id always arrives one cycle after the ring result and replaces it.
-  They are left in the frozen RTL and listed here as logic that serves no function.
+* `core_clk` skew at the slow corner is 94.0 ps on run14's final database, against the
+  plan's 75 ps (doc/plan.rst, Timing budgets). Fast skew (56.1 ps) and insertion (467.8 and
+  265.6 ps) meet their budgets. `scripts/check_clock.tcl` measures them over every flop and
+  latch. The 768 registers behind `u_resolver/delay_gate` spread from 373.8 to 456.5 ps
+  routed, where the M5 estimate that the tree step balances on had them within 36 ps. The
+  global route's own parasitics show the same spread, and in run15 the tree step's balance,
+  run again on them, brought the skew to 33.8 ps at global route for 360 buffers, with setup
+  at -23.2 ps before any repair. That balance has not been carried through a route. The item
+  stands in `signoff/pending`.
+* Clock slew at TT misses sign-off's 60 ps on 13 of the 16 `u_ingest/out_bank` registers
+  (68.2 ps), in `func` and `shift`. Their leaf buffer stands 35 to 49 um from them, and the
+  flow repairs clock nets only to Liberty's 320 ps. A leaf buffer beside the registers needs
+  a new route. The item stands in `signoff/pending`.
+* The ECO stage routes every signal net again whenever it touches one (75 minutes in run14,
+  for 3 hold buffers). Routing only the touched nets was tried on run10's database and
+  stopped at 886,669 violations and 36 GB in the router's first iteration (runs/run12.rst).
+* When the ECO stage touches no net, it writes the database of the session that ran
+  `extract_parasitics`, which loses short wire ends from the GDS (runs/run12.rst, Threshold
+  swap and the GDS). That branch was not taken in run13 or run14.
+* Scan chains are stitched by placement, not along the clock tree, and most of the 6,473 hold
+  buffers lie on scan hops between neighbouring flops.
+* One control mutant survives the bench (the bars pass, 30 of 30 and 19 of 20). Mutant 95
+  (`u_ingest` `rb_valid` high in reset) can give one spurious ring result after reset, which
+  the next real pass overwrites before any decision uses it. No test can catch it.
 * The SRAM views are typical only. Every timing figure through a macro rests on the 10% derate
   in the constraints, and power and IR drop include the macros only as Liberty and the
-  estimates in the limits state them.
+  estimates in the limits state them. The hand-off models carry the same estimate.
 * Static IR drop is fed from the M9 supply pins as ideal sources, since the specification
   gives no bump map. The chip's bumps will add their own drop.
 * `drc` ran its deck on 80 of the die's 400 windows, as the command does by default, and did
-  not judge 40,463 markers in 18 rules that the stock blocks also break. The SRAM macros are
+  not judge the markers in the rules that the stock blocks also break. The SRAM macros are
   black boxes there and in `lvs`, and ASAP7 has no LVS deck, so `lvs` traces metal to cell
   pins without device extraction. ASAP7 has no antenna rules.
+* The timing models come from OpenROAD's `write_timing_model`, and `scripts/view_liberty.tcl`
+  adds back the derates that it leaves out. `make check-views` found them within 3.8 ps of the
+  netlist with its SPEF (run14), against a 5 ps tolerance, and a change in how
+  `write_timing_model` writes its arcs would show there first.
 
 ## Building and testing
 
@@ -104,7 +118,7 @@ pytest and then runs the test command:
 It runs the reference model's tests, `signoff run signoff/mvv.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check
 (`scripts/check_floorplan.py`) and `signoff run --early` on the placed database. A clean
-clone of 32ce347 took 21 minutes at four threads.
+clone of ddf29d5 took 20 minutes at four threads, beside a flow run at eight.
 
 `make signoff` builds everything to GDS, runs the ECO stage on the routed database, writes
 the hand-off views (`make views`) and runs the whole sign-off and our own checks (`make
