@@ -10,7 +10,7 @@ built with OpenROAD-flow-scripts and our own hooks.
 
 ![Final layout of run14, cells coloured by unit: the surface banks SB0 and SB1 at the south edge, the line buffers LB0 to LB3 south-east](runs/final_run14.png)
 
-**Release 1.0: not signed off.** Release 1.0 is the commit that adds runs/run14.rst. Its release run, run14
+**Release 1.0: not signed off.** Release 1.0 is commit 973f0bf. Its release run, run14
 (runs/run14.rst), built the block from a fresh clone with one `make signoff`: every stage to
 GDS, the ECO, the hand-off views, the whole `signoff run` in `func` and `shift` at every
 corner, and our own checks. Sign-off passed 27 checks, among them slack at every corner and
