@@ -94,4 +94,6 @@ about 44 more hold buffers, but the latest register moves 2.7 ps later, to 504.4
 the global route already read 28.7 ps above the routed figure. Carried into the flow, the
 balance belongs in ``flow/grt_post.tcl`` after the global route's repair, followed by the
 port budgets read again and a setup repair. That route, its sign-off and the routed skew
-were not run in this session, so the item stays open.
+were not run, so the item stays open. The trial script repeats the tree step's arrival and
+insertion code, because ``flow/cts_balance.tcl`` runs its balance as it is sourced and is a
+stage input of the release. In the flow the two would share one set of procedures.
