@@ -61,6 +61,7 @@ foreach entry $mvv_sram_clocks {
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+source $::env(MVV_FLOW_DIR)/cts_leaves.tcl
 source $::env(MVV_FLOW_DIR)/cts_balance.tcl
 
 # Port budgets follow the tree, so the constraints are read again now that
