@@ -238,3 +238,11 @@ Later changes
      - medium
      - The flow repairs slew to a 20% margin and capacitance to 10%.
      - run13 sign-off of the flow database
+   * - L10
+     - The tree builder left the leaf buffer of the 16 ungated ``u_ingest/out_bank``
+       registers at its H-tree leaf point, 35 to 49 um from them, and their clock slew signed
+       off at up to 68.2 ps at TT against 60 ps (run14).
+     - medium
+     - A leaf buffer whose registers read over 72 ps on the tree step's slow-corner estimate
+       moves to the middle of them (``flow/cts_leaves.tcl``).
+     - runs/run16.rst, run16 sign-off (clocks)

@@ -484,7 +484,11 @@ banks in their channel. Port budgets count from the mean clock arrival at the po
 whose arrivals must stay within 30 ps of their mean. The tree builder balances by level, so
 after it ``flow/cts_ports.tcl`` takes any group of port registers that lies more than 25 ps
 from the mean to a node of the free-running tree whose arrival fits. A gated group moves by
-its clock gate's clock pin, and a free-running register by its own clock pin.
+its clock gate's clock pin, and a free-running register by its own clock pin. Before the arrival
+balance, ``flow/cts_leaves.tcl`` moves a leaf buffer to the middle of its registers when any
+of them reads above 72 ps of clock slew on the tree step's slow-corner estimate, so that the
+long wire lies ahead of the buffer and every register sees a sharp edge (60 ps at TT in
+sign-off; design review L10).
 
 The clock tree gets half of those 200 ps and the wires the other half. The tree spends its
 share on skew and on the 5% derate of the branches that a launching and a capturing register
