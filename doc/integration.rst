@@ -4,7 +4,7 @@ MVV integration notes
 MVV is one flat hard block of 248.778 x 157.140 um that abuts the motion
 estimator (ME) along its north edge. Its surface and vector ports face the ME there, and the
 AHB-Lite, clock, reset and scan pins sit on the south edge. What is seen at the pins is
-specified in the MVV interface. Figures were measured on the final database of run14 unless
+specified in the MVV interface. Figures were measured on the final database of run16 unless
 a run is named beside them.
 
 Motion estimator side
@@ -76,16 +76,16 @@ driver on it:
      - TT
      - FF
    * - ``core_clk``, port registers
-     - 392.0 ps
-     - 304.9 ps
-     - 255.4 ps
+     - 392.8 ps
+     - 305.7 ps
+     - 256.2 ps
    * - ``fab_clk``, port registers
-     - 140.4 ps
-     - 106.9 ps
-     - 88.2 ps
+     - 140.3 ps
+     - 106.8 ps
+     - 88.0 ps
 
 So at SS an ME output must be valid at MVV's ``sp_data`` pins 533 ps (889 - 356) after the
-``core_clk`` edge has reached MVV's port registers, which is 392.0 ps after it has
+``core_clk`` edge has reached MVV's port registers, which is 392.8 ps after it has
 reached MVV's ``core_clk`` pin. The timing models carry this insertion delay in their arcs, so
 the chip times the ports with them and needs no correction.
 
@@ -107,7 +107,7 @@ Clocks
 
 ``core_clk`` and ``fab_clk`` enter on the south edge and are asynchronous to each other. Each
 has its own tree inside MVV, which starts at the pin, so the chip balances its own tree to
-MVV's insertion delay. Over all registers the mean insertion is:
+MVV's insertion delay. Over all registers the mean insertion is (run14):
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +127,7 @@ MVV's insertion delay. Over all registers the mean insertion is:
 
 These are means of the early and late arrival of the rising edge, with the 5% derate, measured
 on ``mvv.spef``. The timing models give the shortest and longest path of each tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pin (``core_clk``
-at SS 286.8 and 429.3 ps for the rising edge). The view script leaves these as
+at SS 289.6 and 429.8 ps for the rising edge). The view script leaves these as
 ``write_timing_model`` writes them.
 
 Resets
@@ -173,9 +173,9 @@ each M9 strap.
      - y = 6.16 to 7.76, x = 8.56 to 226.16
 
 MVV is held to a static drop of 3% on each rail, with 3 mW for each 64x256 macro and 1 mW for
-each 256x64 macro, fed at the M9 pins as ideal sources. Sign-off of run14 read 1.84% (12.9 mV,
-at the line buffer macro LB3) on VDD and 1.62% (11.4 mV) on VSS over the workload at TT, which
-leaves 1.16% of VDD and 1.38% of VSS for the chip's grid and bumps down to the M9 pins.
+each 256x64 macro, fed at the M9 pins as ideal sources. Sign-off of run16 read 1.84% (12.9 mV,
+at the line buffer macro LB3) on VDD and 1.58% (11.1 mV) on VSS over the workload at TT, which
+leaves 1.16% of VDD and 1.42% of VSS for the chip's grid and bumps down to the M9 pins.
 
 Keep-outs
 ~~~~~~~~~
@@ -216,7 +216,7 @@ Chain 0 passes from ``fab_clk`` to ``core_clk`` through one lockup latch, ``scan
 across that latch, so the tester drives them in phase.
 Inverted means that a chain holds an odd number of inverting scan flops (SDFH has only QN).
 Chain lengths are from the flow's ``scan_chains.txt`` report, and the polarity from the shift
-simulation of ``make own-checks`` on run14's final database.
+simulation of ``make own-checks`` on run16's final database.
 
 Views
 -----
@@ -281,5 +281,5 @@ shortest at SS.
 the models in an empty top with those of ``mvv.v`` and ``mvv.spef``, both under the port
 constraints of ``mvv_func.sdc``. The tolerance is 5 ps. The reset pins are left out, because
 their paths are under the crossing bound, which a model cannot carry. The worst difference was
-3.8 ps at SS, 3.2 ps at TT and 2.9 ps at FF (run14), each at ``ahb_hrdata[0]`` for the rising
+3.7 ps at SS, 3.1 ps at TT and 2.8 ps at FF (run16), each at ``ahb_hrdata[0]`` for the rising
 edge in setup.

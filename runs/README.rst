@@ -163,6 +163,16 @@ corner. Overflow is the global route's total. Area is the synthesized standard-c
      - not run
      - 74,146 synthesized
      - not judged
+   * - ``run16``
+     - 5b82bf8 (sign-off with c830f11's pending list)
+     - GDS, ECO, views, the whole sign-off (SIGNOFF PASS, 29 checks passed; ``--release`` PASS)
+     - +11.9 (sign-off, ECO)
+     - 0 (sign-off, ECO)
+     - +0.8 (sign-off, ECO, FF), 6,468 hold buffers in all
+     - 0
+     - 0 router violations; drc passed
+     - 74,146 synthesized
+     - 16,256
 
 Records
 -------
@@ -189,3 +199,6 @@ Records
   --record`` and ``--release``.
 * ``run15.rst``: the tree's arrival balance repeated on the global route's parasitics, judged
   at global route.
+* ``run16.rst``: the leaf buffer of the ``out_bank`` registers moved beside them, judged at
+  global route, and the release run, one ``make signoff`` from a fresh clone, with ``signoff
+  run --record`` and ``--release``.
