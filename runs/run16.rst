@@ -245,3 +245,12 @@ Open
   the worst register reads 67.6 ps on the estimate and 41.3 ps in sign-off, so a register near
   the limit is not moved.
 * The ECO still routes every signal net again (68 minutes for one hold buffer).
+
+After the sign-off runs, a stage-stamp check of the ECO stage was called by hand with the ECO
+folder as its results folder instead of the base folder. It found no stamp there and, as
+``scripts/stage.py check`` does, removed ``build/flow/results/asap7/mvv/eco`` of the release
+build. Sign-off, ``--record``, ``--release``, the views, ``make check-views`` and the own
+checks had all run on that database before; sign-off's copy of it
+(``build/signoff/mvv/layout/final.odb``) and the views in ``build/views`` remain. The
+check with the right folder then found every stage, the ECO's included, up to date on
+ae5d4ec. Nothing was rebuilt, and the build folder is not part of the repository.

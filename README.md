@@ -10,7 +10,7 @@ built with OpenROAD-flow-scripts and our own hooks.
 
 ![Final layout of run16, cells coloured by unit: the surface banks SB0 and SB1 at the south edge, the line buffers LB0 to LB3 south-east](runs/final_run16.png)
 
-**Release 1.1: SIGNOFF PASS.** Release 1.1 is commit @@REL@@. Its release run, run16
+**Release 1.1: SIGNOFF PASS.** Release 1.1 is commit ae5d4ec. Its release run, run16
 (runs/run16.rst), built the block from a fresh clone with one `make signoff`: every stage to
 GDS, the ECO, the hand-off views, the whole `signoff run` in `func` and `shift` at every
 corner, and our own checks. The sign-off run inside `make signoff` gave SIGNOFF PASS with 29
