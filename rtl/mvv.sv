@@ -242,13 +242,14 @@ module mvv #(
   );
 
   // Second-pass sequencing: port A of the context is registered from one cycle after the
-  // grant, the line buffer is read two cycles after it, and the second pass takes both six
-  // cycles after it
+  // grant, the line buffer is read two cycles after it, the resolver takes the predictions four
+  // cycles after it, and the minima unit takes g six cycles after it
   logic       line_read;
   logic       read_a_enable;
   logic [5:0] grant_delay;
   logic [3:0] pass_id;
   logic       p2_load;
+  logic       prediction_load;
 
   // These ten flops run on the free clock. The grant comes late in its cycle
   // from the surface port, too late for a clock-gate enable.
@@ -266,6 +267,7 @@ module mvv #(
 
   assign read_a_enable = |grant_delay[4:0];
   assign line_read = grant_delay[1];
+  assign prediction_load = grant_delay[3];
   assign p2_load = grant_delay[5];
 
   // Context queue
@@ -320,6 +322,7 @@ module mvv #(
   // Minima, both passes
   logic        ring_valid;
   logic [15:0] ring_minimum;
+  logic [255:0] late_data;
 
   mvv_minima u_minima (
     .clk          (core_clk),
@@ -339,6 +342,7 @@ module mvv #(
     .rb_valid     (rb_valid),
     .rb_index     (rb_index),
     .rb_data      (rb_data),
+    .late_data    (late_data),
     .ring_valid   (ring_valid),
     .ring_minimum (ring_minimum)
   );
@@ -381,7 +385,7 @@ module mvv #(
     .scan_en        (scan_en),
     .cfg_lambda     (cfg_lambda),
     .cfg_width      (cfg_width),
-    .p2_load        (p2_load),
+    .load           (prediction_load),
     .a_header       (a_header),
     .a_left_present (a_left_present),
     .a_left_vector  (a_left_vector),
@@ -390,7 +394,7 @@ module mvv #(
     .rb_valid       (rb_valid),
     .rb_index       (rb_index),
     .rb_id          (rb_id),
-    .rb_data        (rb_data),
+    .late_data      (late_data),
     .res_valid      (res_valid),
     .res_id         (res_id),
     .res_index      (res_index)

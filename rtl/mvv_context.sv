@@ -247,6 +247,30 @@ module mvv_context (
     assign mean[i] = mean_q;
   end
 
+  // First-pass flags
+  // An entry's flag rises with its first-pass write and falls with the next header at its id.
+  logic        done_clock;
+  logic [15:0] first_pass_done;
+
+  mvv_clock_gate done_gate (
+    .clk       (clk),
+    .enable    (rst | hdr_valid | p1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (done_clock)
+  );
+
+  always_ff @(posedge done_clock) begin
+    for (int i = 0; i < 16; i++) begin
+      if (rst) begin
+        first_pass_done[i] <= 1'b0;
+      end else if (p1_valid & (p1_id == 4'(i))) begin
+        first_pass_done[i] <= 1'b1;
+      end else if (hdr_valid & (hdr_id == 4'(i))) begin
+        first_pass_done[i] <= 1'b0;
+      end
+    end
+  end
+
   // read ports
   // The ports are written as AND-OR over a one-hot select, which maps to about half the cells
   // of an indexed mux.
@@ -279,8 +303,8 @@ module mvv_context (
   end
 
   // port A register
-  // The second pass takes port A one cycle after the first pass of the same surface may have
-  // written it, so that write bypasses the entry into the register.
+  // Port A is loaded up to the cycle in which the first pass of the same surface may write it,
+  // so that write bypasses the entry into the register.
   logic port_a_clock;
   logic bypass_a;
 
@@ -293,16 +317,45 @@ module mvv_context (
 
   assign bypass_a = p1_valid & (p1_id == read_id_a);
 
+  // Left prediction ahead of the first pass
+  // The resolver loads port A before the surface's own first pass may have finished. Until
+  // then, the last finished surface of its direction cannot change, because every earlier
+  // surface finished its first pass at least three cycles before the grant, so we take the left
+  // prediction from it as the first-pass write will.
+  logic        read_done;
+  logic        read_direction;
+  logic        early_present;
+  logic [21:0] early_vector;
+
+  always_comb begin
+    read_done = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      read_done = read_done | (first_pass_done[i] & select_a[i]);
+    end
+  end
+
+  assign read_direction = read_header[20];
+  assign early_present = read_direction
+                         ? last_valid[1] & (last_x_next[1] == {1'b0, read_header[9:0]})
+                           & (last_y[1] == read_header[19:10])
+                         : last_valid[0] & (last_x_next[0] == {1'b0, read_header[9:0]})
+                           & (last_y[0] == read_header[19:10]);
+  assign early_vector = read_direction ? last_vector[1] : last_vector[0];
+
   always_ff @(posedge port_a_clock) begin
     a_header <= read_header;
     if (bypass_a) begin
       a_index <= p1_index;
       a_left_present <= neighbour_present;
       a_left_vector <= neighbour_vector;
-    end else begin
+    end else if (read_done) begin
       a_index <= read_index;
       a_left_present <= read_left_present;
       a_left_vector <= read_left_vector;
+    end else begin
+      a_index <= read_index;
+      a_left_present <= early_present;
+      a_left_vector <= early_vector;
     end
   end
 

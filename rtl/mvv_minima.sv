@@ -25,6 +25,7 @@ module mvv_minima (
   input  logic         rb_valid,
   input  logic [2:0]   rb_index,
   input  logic [255:0] rb_data,
+  output logic [255:0] late_data,
   output logic         ring_valid,
   output logic [15:0]  ring_minimum
 );
@@ -316,6 +317,7 @@ module mvv_minima (
   // Second pass
 
   // Readback row, one cycle late
+  // The resolver adds its penalties to this copy as well.
   logic        late_clock;
   logic [15:0][15:0] late_sad;
   logic [2:0]  late_row;
@@ -333,6 +335,8 @@ module mvv_minima (
     end
     late_row <= rb_index;
   end
+
+  assign late_data = late_sad;
 
   // Index of the global minimum
   // Row 0 is in the late register in the p2_load cycle, so it uses ctx_index directly.

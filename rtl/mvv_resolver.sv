@@ -1,16 +1,17 @@
 // Second-pass choice of the candidate with the lowest SAD plus distance penalty.
-// At p2_load we take the four predictions and form the x part |cx + c - 8 - px| of every lane
-// and prediction, and the y part |cy + r - 4 - py| of each row follows one cycle ahead of that
-// row. Each row then adds the parts, picks the nearest present prediction, multiplies by lambda
-// and adds the SAD, which waits for it in a three-row delay line. A 16-to-4 compare and a
-// five-way compare with the running best finish the choice seven cycles after readback row 7.
+// The predictions are loaded one cycle ahead of readback row 0, and we keep, for each of them,
+// the x offset of lane 0 and the y offset of row 0. Each row then forms every lane's four L1
+// distances and keeps the smallest present one, so that the penalty is ready when the minima
+// unit's late copy of the readback row arrives. Lambda multiplies it in radix 4 beside the SAD,
+// and a 16-to-4 compare and a five-way compare with the running best finish the choice five
+// cycles after readback row 7. The result is held for two cycles, where the decision expects it.
 module mvv_resolver (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
   input  logic [7:0]   cfg_lambda,
   input  logic [9:0]   cfg_width,
-  input  logic         p2_load,
+  input  logic         load,
   input  logic [63:0]  a_header,
   input  logic         a_left_present,
   input  logic [21:0]  a_left_vector,
@@ -19,7 +20,7 @@ module mvv_resolver (
   input  logic         rb_valid,
   input  logic [2:0]   rb_index,
   input  logic [3:0]   rb_id,
-  input  logic [255:0] rb_data,
+  input  logic [255:0] late_data,
   output logic         res_valid,
   output logic [3:0]   res_id,
   output logic [6:0]   res_index
@@ -44,7 +45,7 @@ module mvv_resolver (
   endfunction
 
   // a + b + k in 12 bits, as a carry-save step and a sum split at bit 6 with both upper halves
-  // formed, which keeps the adds in the p2_load stage short
+  // formed, which keeps the adds in the load stage short
   function automatic logic [11:0] sum_three(input logic [11:0] a, input logic [11:0] b,
                                             input logic [11:0] k);
     logic [11:0] half;
@@ -70,13 +71,13 @@ module mvv_resolver (
   logic       product_valid;
   logic       cost_valid;
   logic       group_valid;
-  logic       delay1_valid;
-  logic       delay2_valid;
+  logic       final_valid;
+  logic       held_valid;
 
   mvv_clock_gate control_gate (
     .clk       (clk),
-    .enable    (rst | p2_load | part_busy | part_valid | sum_valid | product_valid | cost_valid
-                | group_valid | res_valid | rb_valid | delay1_valid | delay2_valid),
+    .enable    (rst | load | part_busy | part_valid | sum_valid | product_valid | cost_valid
+                | group_valid | final_valid | held_valid | res_valid),
     .scan_en   (scan_en),
     .gated_clk (control_clock)
   );
@@ -92,20 +93,20 @@ module mvv_resolver (
       product_valid <= 1'b0;
       cost_valid <= 1'b0;
       group_valid <= 1'b0;
+      final_valid <= 1'b0;
+      held_valid <= 1'b0;
       res_valid <= 1'b0;
-      delay1_valid <= 1'b0;
-      delay2_valid <= 1'b0;
     end else begin
-      part_busy <= p2_load | (part_busy & (part_row != 3'd7));
-      part_row <= p2_load ? 3'd1 : part_row + 3'd1;
-      part_valid <= p2_load | part_busy;
+      part_busy <= load | (part_busy & (part_row != 3'd7));
+      part_row <= load ? 3'd1 : part_row + 3'd1;
+      part_valid <= load | part_busy;
       sum_valid <= part_valid;
       product_valid <= sum_valid;
       cost_valid <= product_valid;
       group_valid <= cost_valid;
-      res_valid <= group_valid & (group_row == 3'd7);
-      delay1_valid <= rb_valid;
-      delay2_valid <= delay1_valid;
+      final_valid <= group_valid & (group_row == 3'd7);
+      held_valid <= final_valid;
+      res_valid <= held_valid;
     end
   end
 
@@ -148,52 +149,47 @@ module mvv_resolver (
     end
   end
 
-  // Lane parts
-  // Lane c needs e = cx + c - 8 - px. Two adds per prediction give that value for lane 0 and its
-  // upper bits plus one, and each lane adds c to the low four bits and picks an upper half. The
-  // magnitude |e| is formed in the distance add as (e ^ sign) + sign, so no negation sits in this
-  // stage.
-  logic [11:0] lane_part [4][16];
+  // Lane 0 offsets
+  // Lane c needs e = cx + c - 8 - px. We keep e for lane 0 and its upper bits plus one, so each
+  // lane adds c to the low four bits and picks an upper half when it forms its distance.
+  logic [11:0] lane_base [4];
+  logic [7:0]  lane_base_next [4];
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      logic [11:0] base;
       logic [11:0] base_next;
 
-      base = sum_three(centre_x, ~{prediction[p][10], prediction[p][10:0]}, -12'd7);
+      lane_base[p] = sum_three(centre_x, ~{prediction[p][10], prediction[p][10:0]}, -12'd7);
       base_next = sum_three(centre_x, ~{prediction[p][10], prediction[p][10:0]}, 12'd9);
-      for (int c = 0; c < 16; c++) begin
-        logic [4:0] low;
-
-        low = {1'b0, base[3:0]} + 5'(c);
-        lane_part[p][c] = {low[4] ? base_next[11:4] : base[11:4], low[3:0]};
-      end
+      lane_base_next[p] = base_next[11:4];
     end
   end
 
-  // Surface registers, held until the next p2_load
+  // Surface registers, held until the next load
   logic        load_clock;
-  logic [11:0] lane_part_q [4][16];
+  logic [11:0] lane_base_q [4];
+  logic [7:0]  lane_base_next_q [4];
   logic [11:0] offset_y_q [4];
   logic [11:0] negated_y_q [4];
   logic [3:0]  present_q;
 
   mvv_clock_gate load_gate (
     .clk       (clk),
-    .enable    (p2_load),
+    .enable    (load),
     .scan_en   (scan_en),
     .gated_clk (load_clock)
   );
 
   always_ff @(posedge load_clock) begin
-    lane_part_q <= lane_part;
+    lane_base_q <= lane_base;
+    lane_base_next_q <= lane_base_next;
     offset_y_q <= offset_y;
     negated_y_q <= negated_y;
     present_q <= present;
   end
 
   // Row parts
-  // Row 0 is formed from the inputs in the p2_load cycle and later rows from the held offsets.
+  // Row 0 is formed from the inputs in the load cycle and later rows from the held offsets.
   // The row parts are held in two copies, one per half row, each on its own gate, because a
   // single copy would drive all 64 distance adds.
   logic [10:0] row_part [4];
@@ -207,7 +203,7 @@ module mvv_resolver (
 
       later = offset_y_q[p] + {9'd0, part_row};
       later_negated = negated_y_q[p] - {9'd0, part_row};
-      if (p2_load) begin
+      if (load) begin
         row_part[p] = offset_y[p][11] ? negated_y[p][10:0] : offset_y[p][10:0];
       end else begin
         row_part[p] = later[11] ? later_negated[10:0] : later[10:0];
@@ -221,7 +217,7 @@ module mvv_resolver (
 
     mvv_clock_gate part_gate (
       .clk       (clk),
-      .enable    (p2_load | part_busy),
+      .enable    (load | part_busy),
       .scan_en   (scan_en),
       .gated_clk (part_clock)
     );
@@ -234,40 +230,43 @@ module mvv_resolver (
 
     if (q == 0) begin : row_number
       always_ff @(posedge part_clock) begin
-        part_row_q <= p2_load ? 3'd0 : part_row;
+        part_row_q <= load ? 3'd0 : part_row;
       end
     end
   end
 
-  // Distances to each prediction and their order
-  // With no prediction present the order bits take a pattern that selects no prediction, so the
-  // distance is 0.
-  logic [11:0] total [4][16];
-  logic [5:0]  lower [16];
-  logic        none;
+  // Nearest present prediction
+  // An absent prediction carries bit 12 set, so it never wins over a present one, and with none
+  // present the distance is 0.
+  logic [11:0] distance [16];
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
+      logic [12:0] total [4];
+      logic [12:0] nearer_low;
+      logic [12:0] nearer_high;
+      logic [12:0] nearest;
+
       for (int p = 0; p < 4; p++) begin
+        logic [4:0]  low;
+        logic [11:0] offset;
         logic [10:0] lane;
 
-        lane = lane_part_q[p][c][10:0] ^ {11{lane_part_q[p][c][11]}};
-        total[p][c] = {1'b0, lane} + {1'b0, row_copy[c/8][p]} + {11'd0, lane_part_q[p][c][11]};
+        low = {1'b0, lane_base_q[p][3:0]} + 5'(c);
+        offset = {low[4] ? lane_base_next_q[p] : lane_base_q[p][11:4], low[3:0]};
+        lane = offset[10:0] ^ {11{offset[11]}};
+        total[p] = {~present_q[p], {1'b0, lane} + {1'b0, row_copy[c/8][p]} + {11'd0, offset[11]}};
       end
-      lower[c][0] = (present_q[1] & (~present_q[0] | (total[1][c] < total[0][c]))) | none;
-      lower[c][1] = present_q[2] & (~present_q[0] | (total[2][c] < total[0][c]));
-      lower[c][2] = present_q[3] & (~present_q[0] | (total[3][c] < total[0][c]));
-      lower[c][3] = (present_q[2] & (~present_q[1] | (total[2][c] < total[1][c]))) | none;
-      lower[c][4] = present_q[3] & (~present_q[1] | (total[3][c] < total[1][c]));
-      lower[c][5] = present_q[3] & (~present_q[2] | (total[3][c] < total[2][c]));
+
+      nearer_low = (total[1] < total[0]) ? total[1] : total[0];
+      nearer_high = (total[3] < total[2]) ? total[3] : total[2];
+      nearest = (nearer_high < nearer_low) ? nearer_high : nearer_low;
+      distance[c] = nearest[12] ? 12'd0 : nearest[11:0];
     end
   end
 
-  assign none = present_q == 4'd0;
-
   logic        sum_clock;
-  logic [11:0] total_q [4][16];
-  logic [5:0]  lower_q [16];
+  logic [11:0] distance_q [16];
   logic [2:0]  sum_row;
 
   mvv_clock_gate sum_gate (
@@ -278,63 +277,54 @@ module mvv_resolver (
   );
 
   always_ff @(posedge sum_clock) begin
-    total_q <= total;
-    lower_q <= lower;
+    distance_q <= distance;
     sum_row <= part_row_q;
   end
 
-  // SAD delay line
-  logic         delay_clock;
-  logic [255:0] delay1;
-  logic [255:0] delay2;
-  logic [255:0] delay3;
+  // Penalty and SAD in carry-save form
+  // Lambda is taken two bits at a time, so each lane adds four rows of 0, D, 2D or 3D and the SAD.
+  // lambda * D + 4 * S stays below 2^20, so the rows are cut to 20 bits.
+  logic [3:0] digit_one;
+  logic [3:0] digit_two;
+  logic [3:0] digit_three;
 
-  mvv_clock_gate delay_gate (
-    .clk       (clk),
-    .enable    (rb_valid | delay1_valid | delay2_valid),
-    .scan_en   (scan_en),
-    .gated_clk (delay_clock)
-  );
-
-  always_ff @(posedge delay_clock) begin
-    delay1 <= rb_data;
-    delay2 <= delay1;
-    delay3 <= delay2;
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      digit_one[k] = cfg_lambda[2*k +: 2] == 2'd1;
+      digit_two[k] = cfg_lambda[2*k +: 2] == 2'd2;
+      digit_three[k] = cfg_lambda[2*k +: 2] == 2'd3;
+    end
   end
 
-  // Penalty and SAD in carry-save form
-  // lambda * D + 4 * S stays below 2^20, so the rows are cut to 20 bits.
   logic [19:0] product_sum [16];
   logic [19:0] product_carry [16];
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      logic [3:0]  win;
-      logic [11:0] distance;
-      logic [19:0] row [9];
-      logic [19:0] sum [7];
-      logic [19:0] carry [7];
+      logic [13:0] single;
+      logic [13:0] double;
+      logic [13:0] triple;
+      logic [19:0] row [5];
+      logic [19:0] sum [3];
+      logic [19:0] carry [3];
 
-      win = first_of_four(lower_q[c]);
-      distance = '0;
-      for (int p = 0; p < 4; p++) begin
-        distance = distance | ({12{win[p]}} & total_q[p][c]);
-      end
+      single = {2'd0, distance_q[c]};
+      double = {1'b0, distance_q[c], 1'b0};
+      triple = single + double;
+      for (int k = 0; k < 4; k++) begin
+        logic [13:0] multiple;
 
-      for (int k = 0; k < 8; k++) begin
-        row[k] = {20{cfg_lambda[k]}} & (20'(distance) << k);
+        multiple = ({14{digit_one[k]}} & single) | ({14{digit_two[k]}} & double)
+                   | ({14{digit_three[k]}} & triple);
+        row[k] = 20'(multiple) << (2 * k);
       end
-      row[8] = {2'd0, delay3[16*c +: 16], 2'd0};
+      row[4] = {2'd0, late_data[16*c +: 16], 2'd0};
 
       compress(row[0], row[1], row[2], sum[0], carry[0]);
-      compress(row[3], row[4], row[5], sum[1], carry[1]);
-      compress(row[6], row[7], row[8], sum[2], carry[2]);
-      compress(sum[0], carry[0], sum[1], sum[3], carry[3]);
-      compress(carry[1], sum[2], carry[2], sum[4], carry[4]);
-      compress(sum[3], carry[3], sum[4], sum[5], carry[5]);
-      compress(sum[5], carry[5], carry[4], sum[6], carry[6]);
-      product_sum[c] = sum[6];
-      product_carry[c] = carry[6];
+      compress(sum[0], carry[0], row[3], sum[1], carry[1]);
+      compress(sum[1], carry[1], row[4], sum[2], carry[2]);
+      product_sum[c] = sum[2];
+      product_carry[c] = carry[2];
     end
   end
 
@@ -466,9 +456,25 @@ module mvv_resolver (
     .gated_clk (best_clock)
   );
 
+  logic [6:0] best_index;
+
   always_ff @(posedge best_clock) begin
     best_cost <= row_cost;
-    res_index <= row_choice;
+    best_index <= row_choice;
+  end
+
+  // Result, held until the next surface's choice is final
+  logic result_clock;
+
+  mvv_clock_gate result_gate (
+    .clk       (clk),
+    .enable    (final_valid),
+    .scan_en   (scan_en),
+    .gated_clk (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    res_index <= best_index;
   end
 
   // Surface id, taken with readback row 7
