@@ -282,17 +282,27 @@ module mvv_resolver (
   end
 
   // Penalty and SAD in carry-save form
-  // Lambda is taken two bits at a time, so each lane adds four rows of 0, D, 2D or 3D and the SAD.
-  // lambda * D + 4 * S stays below 2^20, so the rows are cut to 20 bits.
-  logic [3:0] digit_one;
-  logic [3:0] digit_two;
-  logic [3:0] digit_three;
+  // Lambda is Booth-coded in radix 4, so each lane adds five rows of 0, D or 2D, some inverted,
+  // and the SAD. The inverted rows' sign corrections depend on lambda alone and fill the top of
+  // row 0. lambda * D + 4 * S stays below 2^20, so the rows are cut to 20 bits.
+  logic [9:0]  lambda_ext;
+  logic [4:0]  digit_one;
+  logic [4:0]  digit_two;
+  logic [4:0]  digit_negative;
+  logic [19:0] correction;
+
+  assign lambda_ext = {2'd0, cfg_lambda} << 1;
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      digit_one[k] = cfg_lambda[2*k +: 2] == 2'd1;
-      digit_two[k] = cfg_lambda[2*k +: 2] == 2'd2;
-      digit_three[k] = cfg_lambda[2*k +: 2] == 2'd3;
+    correction = '0;
+    for (int k = 0; k < 5; k++) begin
+      logic [2:0] bits;
+
+      bits = lambda_ext[2*k +: 3];
+      digit_one[k] = bits[0] ^ bits[1];
+      digit_two[k] = (bits == 3'b011) | (bits == 3'b100);
+      digit_negative[k] = bits[2] & ~(bits[1] & bits[0]);
+      correction = correction - ({19'd0, digit_negative[k]} << (2 * k + 13));
     end
   end
 
@@ -301,30 +311,33 @@ module mvv_resolver (
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      logic [13:0] single;
-      logic [13:0] double;
-      logic [13:0] triple;
-      logic [19:0] row [5];
-      logic [19:0] sum [3];
-      logic [19:0] carry [3];
+      logic [12:0] single;
+      logic [12:0] double;
+      logic [19:0] row [6];
+      logic [19:0] sum [4];
+      logic [19:0] carry [4];
 
-      single = {2'd0, distance_q[c]};
-      double = {1'b0, distance_q[c], 1'b0};
-      triple = single + double;
-      for (int k = 0; k < 4; k++) begin
-        logic [13:0] multiple;
+      single = {1'b0, distance_q[c]};
+      double = {distance_q[c], 1'b0};
+      for (int k = 0; k < 5; k++) begin
+        logic [12:0] multiple;
 
-        multiple = ({14{digit_one[k]}} & single) | ({14{digit_two[k]}} & double)
-                   | ({14{digit_three[k]}} & triple);
+        multiple = (({13{digit_one[k]}} & single) | ({13{digit_two[k]}} & double))
+                   ^ {13{digit_negative[k]}};
         row[k] = 20'(multiple) << (2 * k);
+        if (k > 0) begin
+          row[k][2*k-2] = digit_negative[k-1];
+        end
       end
-      row[4] = {2'd0, late_data[16*c +: 16], 2'd0};
+      row[0][19:13] = correction[19:13];
+      row[5] = {2'd0, late_data[16*c +: 16], 2'd0};
 
       compress(row[0], row[1], row[2], sum[0], carry[0]);
-      compress(sum[0], carry[0], row[3], sum[1], carry[1]);
-      compress(sum[1], carry[1], row[4], sum[2], carry[2]);
-      product_sum[c] = sum[2];
-      product_carry[c] = carry[2];
+      compress(row[3], row[4], row[5], sum[1], carry[1]);
+      compress(sum[0], carry[0], sum[1], sum[2], carry[2]);
+      compress(sum[2], carry[2], carry[1], sum[3], carry[3]);
+      product_sum[c] = sum[3];
+      product_carry[c] = carry[3];
     end
   end
 
