@@ -1,10 +1,11 @@
 // Second-pass choice of the candidate with the lowest SAD plus distance penalty.
 // The predictions are loaded one cycle ahead of readback row 0, and we keep, for each of them,
 // the x offset of lane 0 and the y offset of row 0. Each row then forms every lane's four L1
-// distances and keeps the smallest present one, so that the penalty is ready when the minima
-// unit's late copy of the readback row arrives. Lambda multiplies it in radix 4 beside the SAD,
-// and a 16-to-4 compare and a five-way compare with the running best finish the choice five
-// cycles after readback row 7. The result is held for two cycles, where the decision expects it.
+// distances and keeps the nearer present one of each pair, so that the penalty is ready when the
+// minima unit's late copy of the readback row arrives. The nearer of those two is multiplied by
+// lambda in Booth radix 4 beside the SAD, and a 16-to-4 compare and a five-way compare with the
+// running best finish the choice five cycles after readback row 7. The result is held for two
+// cycles, where the decision expects it.
 module mvv_resolver (
   input  logic         clk,
   input  logic         rst,
@@ -235,17 +236,15 @@ module mvv_resolver (
     end
   end
 
-  // Nearest present prediction
-  // An absent prediction carries bit 12 set, so it never wins over a present one, and with none
-  // present the distance is 0.
-  logic [11:0] distance [16];
+  // Nearer present prediction of each pair
+  // An absent prediction carries bit 12 set, so it never wins over a present one. The last
+  // compare waits for the product stage, which has the time.
+  logic [12:0] nearer_low [16];
+  logic [12:0] nearer_high [16];
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       logic [12:0] total [4];
-      logic [12:0] nearer_low;
-      logic [12:0] nearer_high;
-      logic [12:0] nearest;
 
       for (int p = 0; p < 4; p++) begin
         logic [4:0]  low;
@@ -258,15 +257,14 @@ module mvv_resolver (
         total[p] = {~present_q[p], {1'b0, lane} + {1'b0, row_copy[c/8][p]} + {11'd0, offset[11]}};
       end
 
-      nearer_low = (total[1] < total[0]) ? total[1] : total[0];
-      nearer_high = (total[3] < total[2]) ? total[3] : total[2];
-      nearest = (nearer_high < nearer_low) ? nearer_high : nearer_low;
-      distance[c] = nearest[12] ? 12'd0 : nearest[11:0];
+      nearer_low[c] = (total[1] < total[0]) ? total[1] : total[0];
+      nearer_high[c] = (total[3] < total[2]) ? total[3] : total[2];
     end
   end
 
   logic        sum_clock;
-  logic [11:0] distance_q [16];
+  logic [12:0] nearer_low_q [16];
+  logic [12:0] nearer_high_q [16];
   logic [2:0]  sum_row;
 
   mvv_clock_gate sum_gate (
@@ -277,8 +275,21 @@ module mvv_resolver (
   );
 
   always_ff @(posedge sum_clock) begin
-    distance_q <= distance;
+    nearer_low_q <= nearer_low;
+    nearer_high_q <= nearer_high;
     sum_row <= part_row_q;
+  end
+
+  // Nearest present prediction, with a distance of 0 when none is present
+  logic [11:0] distance [16];
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      logic [12:0] nearest;
+
+      nearest = (nearer_high_q[c] < nearer_low_q[c]) ? nearer_high_q[c] : nearer_low_q[c];
+      distance[c] = nearest[12] ? 12'd0 : nearest[11:0];
+    end
   end
 
   // Penalty and SAD in carry-save form
@@ -317,8 +328,8 @@ module mvv_resolver (
       logic [19:0] sum [4];
       logic [19:0] carry [4];
 
-      single = {1'b0, distance_q[c]};
-      double = {distance_q[c], 1'b0};
+      single = {1'b0, distance[c]};
+      double = {distance[c], 1'b0};
       for (int k = 0; k < 5; k++) begin
         logic [12:0] multiple;
 
