@@ -34,7 +34,10 @@ proc mvv_balance_insert {net loads name} {
 proc mvv_balance_arrivals {} {
   sta::find_timing
   set arrivals [dict create]
+  # SRAM clock pins are left out: their gates are balanced as sinks of the tree, and delaying
+  # the macros toward the latest register only adds hold buffers on their inputs.
   foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
     while {[$paths has_next]} {
       set path [$paths next]

@@ -10,8 +10,8 @@
 # with a register above the limit below moves to the middle of its registers,
 # with the tree's dummy loads on its net, so that the long wire comes before
 # the buffer, where the buffer restores the edge, and the arrival stays about
-# where it was. SRAM clock pins are left out: they hang on the tree after it
-# is built and are not leaves of it.
+# where it was. SRAM clock pins are left out: each has a buffer of its own
+# behind its clock gate and is no leaf of the tree.
 
 set mvv_leaf_slew_limit 72e-12
 

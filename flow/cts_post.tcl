@@ -1,65 +1,24 @@
-# After the clock tree: SRAM clock pins, arrival balancing, constraints again, timing repair
+# After the clock tree: SRAM clock buffers, arrival balancing, constraints again, timing repair
 
+# SRAM clock buffers
+# The tree builder skips a gated net with a single sink (CTS-0041), so each
+# SRAM clock gate would drive the 25 fF clock pin of its macro alone. From an
+# ICGx1 that edge read 313 ps at the slow corner, past the 227 ps of the macro
+# Liberty's tables. Each gate gets the buffer that the tree puts behind every
+# other clock gate, beside it.
 set block [ord::get_db_block]
-
-# Nets of the tree below a root net that drive flops or clock gates directly,
-# each with the places of those sinks
-proc mvv_tree_leaves {root_net} {
-  set leaves {}
-  set pending [list $root_net]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF|ICG)} $name]} {
-        set box [$inst getBBox]
-        lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      } elseif {[regexp {^(BUF|INV|CKINV)} $name]} {
-        foreach output [$inst getITerms] {
-          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      }
-    }
-    if {[llength $sinks] > 0} { lappend leaves [list $net $sinks] }
-  }
-  return $leaves
+set dbu [$block getDbUnitsPerMicron]
+set sram_clock_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  set box [$gate getBBox]
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [get_pins "[$inst getName]/clk"] \
+    -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name sram_clock_buffer_$sram_clock_count -net_name sram_clock_$sram_clock_count
+  incr sram_clock_count
 }
-
-# Each SRAM clock pin joins the leaf net with the sink nearest to it, so the
-# macro is clocked with the registers around it.
-global mvv_sram_clocks
-foreach entry $mvv_sram_clocks {
-  lassign $entry inst_name root_name
-  set inst [$block findInst $inst_name]
-  set pin [$inst findITerm clk]
-  set pin_box [$pin getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best NULL
-  set best_distance 0
-  foreach leaf [mvv_tree_leaves [$block findNet $root_name]] {
-    lassign $leaf net sinks
-    foreach place $sinks {
-      set distance [expr {abs([lindex $place 0] - $pin_x) + abs([lindex $place 1] - $pin_y)}]
-      if {$best eq "NULL" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
-  if {$best eq "NULL"} {
-    utl::error FLW 922 "mvv cts: no leaf of $root_name for $inst_name"
-  }
-  $pin connect $best
-  utl::info FLW 923 [format "mvv cts: %s clock on %s, nearest sink %.1f um away" $inst_name \
-    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-}
+utl::info FLW 923 "mvv cts: $sram_clock_count SRAM clock buffers"
 
 source $::env(MVV_FLOW_DIR)/cts_leaves.tcl
 source $::env(MVV_FLOW_DIR)/cts_balance.tcl
@@ -74,6 +33,19 @@ read_sdc $::env(MVV_SDC_FILE)
 source $::env(MVV_FLOW_DIR)/cts_ports.tcl
 estimate_parasitics -placement
 read_sdc $::env(MVV_SDC_FILE)
+
+# SRAM clock arrival against the mean register arrival, at each corner
+lassign [::clock_arrival::measure core_clk] clock_name register_pins register_means
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [get_pins "[$inst getName]/clk"]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  dict for {corner arrival} [dict get $found core_clk] {
+    utl::info FLW 922 [format "mvv cts: %s clock at %.1f ps %s, %+.1f ps from the register mean" \
+      [get_full_name $pin] [expr {$arrival * 1e12}] $corner \
+      [expr {($arrival - [dict get $register_means $corner]) * 1e12}]]
+  }
+}
 
 source $::env(MVV_FLOW_DIR)/hold_ports.tcl
 mvv_hold_port_nets 1

@@ -270,6 +270,7 @@ module mvv_ingest (
 
     mvv_sram_64x256 sram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .chip_enable  (bank_write[b] | bank_read[b]),
       .write_enable (bank_write[b]),
       .address      (bank_write[b] ? write_address : read_address),

@@ -265,6 +265,7 @@ module mvv_linebuf (
 
     mvv_sram_256x64 u_sram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .chip_enable  (clearing | read_hit[m] | write_target[m]),
       .write_enable (clearing | write_now),
       .address      (address),
