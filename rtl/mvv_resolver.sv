@@ -151,10 +151,12 @@ module mvv_resolver (
   end
 
   // Lane 0 offsets
-  // Lane c needs e = cx + c - 8 - px. We keep e for lane 0 and its upper bits plus one, so each
-  // lane adds c to the low four bits and picks an upper half when it forms its distance.
+  // Lane c needs e = cx + c - 8 - px. We keep e for lane 0, its upper bits plus one and the
+  // carry of each lane's low four bits, so each lane adds c to the low bits and the carry picks
+  // an upper half straight from a register when it forms its distance.
   logic [11:0] lane_base [4];
   logic [7:0]  lane_base_next [4];
+  logic [15:0] lane_carry [4];
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -163,6 +165,9 @@ module mvv_resolver (
       lane_base[p] = sum_three(centre_x, ~{prediction[p][10], prediction[p][10:0]}, -12'd7);
       base_next = sum_three(centre_x, ~{prediction[p][10], prediction[p][10:0]}, 12'd9);
       lane_base_next[p] = base_next[11:4];
+      for (int c = 0; c < 16; c++) begin
+        lane_carry[p][c] = {1'b0, lane_base[p][3:0]} + 5'(c) > 5'd15;
+      end
     end
   end
 
@@ -170,6 +175,7 @@ module mvv_resolver (
   logic        load_clock;
   logic [11:0] lane_base_q [4];
   logic [7:0]  lane_base_next_q [4];
+  logic [15:0] lane_carry_q [4];
   logic [11:0] offset_y_q [4];
   logic [11:0] negated_y_q [4];
   logic [3:0]  present_q;
@@ -184,6 +190,7 @@ module mvv_resolver (
   always_ff @(posedge load_clock) begin
     lane_base_q <= lane_base;
     lane_base_next_q <= lane_base_next;
+    lane_carry_q <= lane_carry;
     offset_y_q <= offset_y;
     negated_y_q <= negated_y;
     present_q <= present;
@@ -247,12 +254,12 @@ module mvv_resolver (
       logic [12:0] total [4];
 
       for (int p = 0; p < 4; p++) begin
-        logic [4:0]  low;
+        logic [3:0]  low;
         logic [11:0] offset;
         logic [10:0] lane;
 
-        low = {1'b0, lane_base_q[p][3:0]} + 5'(c);
-        offset = {low[4] ? lane_base_next_q[p] : lane_base_q[p][11:4], low[3:0]};
+        low = lane_base_q[p][3:0] + 4'(c);
+        offset = {lane_carry_q[p][c] ? lane_base_next_q[p] : lane_base_q[p][11:4], low};
         lane = offset[10:0] ^ {11{offset[11]}};
         total[p] = {~present_q[p], {1'b0, lane} + {1'b0, row_copy[c/8][p]} + {11'd0, offset[11]}};
       end
