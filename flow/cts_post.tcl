@@ -34,6 +34,9 @@ source $::env(MVV_FLOW_DIR)/cts_ports.tcl
 estimate_parasitics -placement
 read_sdc $::env(MVV_SDC_FILE)
 
+# Scan chains in clock order, now that the arrivals are known
+source $::env(MVV_FLOW_DIR)/scan_reorder.tcl
+
 # SRAM clock arrival against the mean register arrival, at each corner
 lassign [::clock_arrival::measure core_clk] clock_name register_pins register_means
 foreach inst [[ord::get_db_block] getInsts] {
