@@ -246,3 +246,16 @@ Later changes
      - A leaf buffer whose registers read over 72 ps on the tree step's slow-corner estimate
        moves to the middle of them (``flow/cts_leaves.tcl``).
      - runs/run16.rst, run16 sign-off (clocks)
+   * - L11
+     - The resolver was 32,424 synthesized cells against an estimate of 11,000 (run02), with
+       3,374 registers. Every lane formed a full 8 x 12 LAMBDA product each cycle, and the SAD
+       waited three cycles for its penalty in a 768-register delay line, whose clock branch
+       spread from 373.8 to 456.5 ps (run14).
+     - medium
+     - Each lane keeps the nearest present distance before the product, since LAMBDA >= 0, and
+       multiplies only that, with LAMBDA Booth-coded in radix 4. The resolver loads the
+       predictions at cycle 11, the context queue giving the left prediction ahead of the
+       first pass, so the penalty meets the minima unit's late readback copy and the delay
+       line goes. The result is held to cycle 26. Resolver 22,828 cells and 1,613 registers.
+     - bench (all runs, 29 cycles), runs/run18.rst
+

@@ -221,12 +221,16 @@ bank. Cycles count from the acceptance of row 0, at full rate with no back-press
      - line-buffer read of above and above-right
    * - 10 to 17
      - second-pass reads of the same bank
+   * - 11
+     - resolver takes the predictions and the header from the context queue
    * - 12
      - first-pass G, g and L final, left prediction fixed in the context queue
    * - 12 to 19
      - readback register
    * - 13
-     - second pass takes g, the predictions and the header from the context queue
+     - minima unit takes g from the context queue for the ring mask
+   * - 13 to 20
+     - late copy of the readback row, which the minima unit and the resolver share
    * - 18 or earlier
      - network result in the context queue
 
@@ -241,8 +245,10 @@ The later stages, with the fixed latencies of the units:
      - network result (eight cycles after row 7 reaches the lane register)
    * - 25
      - ring minimum final (six cycles after readback row 7)
+   * - 24
+     - resolver choice final (five cycles after readback row 7)
    * - 26
-     - resolver choice final (seven cycles after readback row 7)
+     - resolver result offered to the decision, held since cycle 25
    * - 28
      - decision pushes the vector into the output queue and writes the line buffer
    * - 29
@@ -251,12 +257,22 @@ The later stages, with the fixed latencies of the units:
 The bench measures 29 cycles from the acceptance of row 0 to ``vp_valid`` in its workload
 run, which leaves 7 of the 36 cycles in reserve.
 
-The ring mask needs g, which is final one cycle before the second pass takes it, because the
+The ring mask needs g, which is final one cycle before the minima unit takes it, because the
 grant comes no earlier than the acceptance of row 7 and g is final five cycles after it. The
 left prediction comes from the previous surface of the same direction, whose g is final by
-cycle 4 even when one direction arrives back to back. The distance penalties do not depend on
-this surface's SADs, so their per-lane and per-row parts are computed while the rows are read
-back.
+cycle 4 even when one direction arrives back to back. No other surface of that direction can
+finish its first pass between the grant and this surface's own, so the context queue gives the
+resolver the left prediction at cycle 11 from the last finished surface of the direction, the
+same one that the first-pass write takes at cycle 12. Once the surface's own first pass has
+finished, an entry flag makes port A read the entry instead.
+
+The distance penalties do not depend on this surface's SADs. The resolver forms every lane's
+nearest present distance for row r in cycle 12 + r, so the penalty is ready when the late copy
+of readback row r arrives in cycle 13 + r, and no SAD waits in the resolver. Because
+LAMBDA >= 0, the product of LAMBDA with the smallest distance is the smallest product, so each
+lane multiplies only its nearest distance, by LAMBDA in Booth radix 4 (five rows of 0, D or 2D)
+beside the SAD. The choice is final at cycle 24, and the result is held to cycle 26, where the
+decision takes it together with the ring minimum.
 
 Memories and queues
 -------------------

@@ -174,6 +174,47 @@ corner. Overflow is the global route's total. Area is the synthesized standard-c
      - 74,146 synthesized
      - 16,256
 
+   * - ``run17``
+     - 4d0180e
+     - placement (stopped in the tree step)
+     - -147.8
+     - -23,018
+     - not judged (ideal clocks)
+     - not run
+     - not run
+     - 66,463 synthesized
+     - 15,120
+   * - ``run18``
+     - d1ce6d0
+     - tree step, global route (trial)
+     - -5.4
+     - -34.4
+     - +9.7, 5,687 hold buffers
+     - 0
+     - not run
+     - 66,212 synthesized
+     - 15,108
+   * - ``run19``
+     - d4d4c9f
+     - tree step, global route (trial)
+     - +0.01
+     - 0
+     - +9.5, 5,400 hold buffers
+     - 0
+     - not run
+     - 66,237 synthesized
+     - 15,114
+   * - ``run20``
+     - 3144882 (run19's placement)
+     - tree step, global route (trial)
+     - +0.06
+     - 0
+     - +10.0, 5,125 hold buffers
+     - 0
+     - not run
+     - 66,237 synthesized
+     - 15,114
+
 Records
 -------
 
@@ -202,3 +243,8 @@ Records
 * ``run16.rst``: the leaf buffer of the ``out_bank`` registers moved beside them, judged at
   global route, and the release run, one ``make signoff`` from a fresh clone, with ``signoff
   run --record`` and ``--release``.
+* ``run17.rst``: the resolver's structures compared in synthesis, and the first placement of
+  the restructured resolver.
+* ``run18.rst``: the restructured resolver through global route.
+* ``run19.rst``: the SRAM clock gates and the lane carries through global route.
+* ``run20.rst``: the scan chains reordered after the tree, judged at global route.
