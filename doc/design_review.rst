@@ -256,6 +256,6 @@ Later changes
        multiplies only that, with LAMBDA Booth-coded in radix 4. The resolver loads the
        predictions at cycle 11, the context queue giving the left prediction ahead of the
        first pass, so the penalty meets the minima unit's late readback copy and the delay
-       line goes. The result is held to cycle 26. Resolver 22,828 cells and 1,613 registers.
+       line goes. The result is held to cycle 26. Resolver 22,847 cells and 1,673 registers.
      - bench (all runs, 29 cycles), runs/run18.rst
 
