@@ -258,4 +258,20 @@ Later changes
        first pass, so the penalty meets the minima unit's late readback copy and the delay
        line goes. The result is held to cycle 26. Resolver 22,847 cells and 1,673 registers.
      - bench (all runs, 29 cycles), runs/run18.rst
+   * - L12
+     - Every SRAM wrapper passed the free clock to its macro, and each of the six macros drew
+       3.2 mW at TT in sign-off's instance report of run16, nearly all of it clock-pin energy,
+       while a line-buffer macro is enabled in about 6% of the workload's cycles.
+     - medium
+     - Each wrapper gates the macro clock on the chip enable with an ``mvv_clock_gate``. The
+       tree step places the gate at the clock pin with a buffer of its own, and the arrival
+       balance leaves the macros out.
+     - bench (all runs), run19 tree step and global route
+   * - L13
+     - The chains were stitched by place before the tree existed, and half of the tree step's
+       5,638 hold buffers in release 1.1 fed a scan input.
+     - medium
+     - After the tree, each chain's hops are chosen again in clock order, with its flops, ends
+       and lockup latch kept (``flow/scan_reorder.tcl``).
+     - runs/run20.rst, scan shift simulation
 

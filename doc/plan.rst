@@ -199,7 +199,10 @@ Units and pipeline
 The SRAMs, clock gates and synchronizers sit behind the wrappers ``mvv_sram_64x256``,
 ``mvv_sram_256x64``, ``mvv_clock_gate``, ``mvv_sync`` and ``mvv_reset_sync``. Every unit
 clocks its registers through its own ``mvv_clock_gate``, an ASAP7 ICG cell whose test enable
-is ``scan_en``.
+is ``scan_en``. Each SRAM wrapper gates its macro's clock on the chip enable in the same way,
+because a macro draws its clock-pin energy on every edge, enabled or not. In the workload the
+surface banks are enabled in every steady cycle and the line-buffer macros in 6.0 to 6.5% of
+them.
 
 The first pass runs on the rows as they arrive. The second pass reads the surface back from its
 bank. Cycles count from the acceptance of row 0, at full rate with no back-pressure.
@@ -372,8 +375,11 @@ Test
 
 Every unit has full scan and clock gates. ``flow/scan_swap.tcl`` swaps every flop for a scan
 flop after synthesis, and ``flow/scan_stitch.tcl`` stitches them after global placement into
-eight chains of near-equal length, ordered by place. A chain that holds both domains changes
-domain once, through a lockup latch, and no chain ends on a synchronizer's first stage. Each
+eight chains of near-equal length, ordered by place. Once the clock tree is built,
+``flow/scan_reorder.tcl`` keeps each chain's flops and ends but chooses its hops again, in
+clock order, so that few shift hops launch on an early branch into a late one (runs/run20.rst).
+A chain that holds both domains changes domain once, through a lockup latch, and no chain ends
+on a synchronizer's first stage. Each
 ``scan_out`` port has a buffer of its own. The flow's constraints leave ``scan_en`` free, so
 that its net is buffered like any other and the shift paths get hold repair, while sign-off
 holds it in each mode.
@@ -504,7 +510,10 @@ its clock gate's clock pin, and a free-running register by its own clock pin. Be
 balance, ``flow/cts_leaves.tcl`` moves a leaf buffer to the middle of its registers when any
 of them reads above 72 ps of clock slew on the tree step's slow-corner estimate, so that the
 long wire lies ahead of the buffer and every register sees a sharp edge (60 ps at TT in
-sign-off; design review L10).
+sign-off; design review L10). Each SRAM clock gate is placed at its macro's clock pin and
+drives it through a buffer of its own. The arrival balance leaves the macros out, so they clock
+50 to 120 ps ahead of the mean register arrival (run19), which suits their read paths and
+needs no hold delay on their inputs.
 
 The clock tree gets half of those 200 ps and the wires the other half. The tree spends its
 share on skew and on the 5% derate of the branches that a launching and a capturing register
