@@ -26,11 +26,32 @@ Release 1.0 (commit 973f0bf, run14) missed sign-off's clock slew at TT on the 16
 to the middle of its registers when they read a slow edge on its estimate
 (`flow/cts_leaves.tcl`, doc/design_review.rst L10), and run16 reads 41.3 ps at worst.
 
-The RTL was frozen at commit bd38f8c (doc/plan.rst, RTL freeze). Two changes followed, each
-with its reason: the vector counter steps from a registered transfer flag, after sign-off of
-run10 missed setup from `vp_ready` to its clock gate, and `u_minima`'s `ring_id`
-register and clock gate were removed because they reach no output (doc/design_review.rst,
-L3 and L4). The outline is fixed at run10's (doc/plan.rst, Floorplan).
+**After release 1.1: work toward release 1.2, not signed off.** The commits after 1ccea69
+take area and power out of the block without changing what the ME and the top level see:
+function, ports, pins, outline, modes, scan chains and the 29-cycle latency stay. They have
+been run through the bench and through the global route only (runs/run17.rst to run20.rst),
+so the figures in the table below are still release 1.1's.
+
+| Figure | Release 1.1 (run16) | After release 1.1 (run20, global route) |
+|---|---|---|
+| synthesized cells (flow synthesis, before scan swap) | 74,146 | 66,237 |
+| resolver cells, registers | 31,309, 3,374 | 22,847, 1,673 |
+| hold buffers | 6,467 to global route (6,468 signed off) | 5,125 to global route |
+| setup at global route | +1.6 ps | +0.06 ps |
+| GCells above 90%, worse direction | 3.73% (ECO's route) | 3.31% |
+| SRAM clocks | free-running | gated on the chip enable |
+
+The resolver loads the predictions two cycles earlier and selects each lane's nearest
+distance before a Booth radix-4 product, so the SAD no longer waits in a delay line
+(doc/design_review.rst L11). Each SRAM wrapper gates the macro clock (L12), and the tree step
+reorders the scan chains by clock arrival (L13).
+
+The RTL was frozen at commit bd38f8c (doc/plan.rst, RTL freeze). Changes since, each with its
+reason: the vector counter steps from a registered transfer flag, after sign-off of run10
+missed setup from `vp_ready` to its clock gate, `u_minima`'s `ring_id` register and clock
+gate were removed because they reach no output (doc/design_review.rst, L3 and L4), and after
+release 1.1 the resolver, the context queue's left prediction and the SRAM wrappers changed
+for size and power (L11, L12). The outline is fixed at run10's (doc/plan.rst, Floorplan).
 
 ## Targets and results
 
@@ -80,19 +101,29 @@ Figures are sign-off's (`signoff run`) unless a row names our own script. Timing
   balance, run again on them, brought the skew to 33.8 ps at global route for 360 buffers,
   with setup at -23.2 ps before any repair. That balance has not been carried through a
   route. The item stands in `signoff/pending` after three attempts.
-* The SRAM clock pins hang on the tree after it is built, at the leaf with the nearest
-  register, and are outside sign-off's clock slew check. Read with the flow's extraction at
-  TT on run16's routed flow database, `u_linebuf/g_macro[1]` sees 89.2 ps and
-  `g_macro[0]` 75.7 ps, within the 227 ps that the macro's Liberty allows; the tree step's leaf
-  move leaves them out.
+* In release 1.1 the SRAM clock pins hang on the tree after it is built, at the leaf with the
+  nearest register, and are outside sign-off's clock slew check. Read with the flow's
+  extraction at TT on run16's routed flow database, `u_linebuf/g_macro[1]` sees 89.2 ps and
+  `g_macro[0]` 75.7 ps, within the 227 ps that the macro's Liberty allows. After release 1.1
+  each macro clock comes from its wrapper's gate through a buffer beside the pin (21 to 23 ps
+  at SS on the tree step's estimate); no routed figure exists yet.
+* The release 1.2 aims that the work after release 1.1 has not met, with the best figure so
+  far: the resolver at or below 20,000 synthesized cells (22,847 after six structures, runs/
+  run17.rst), hold buffers at or below 2,000 (5,125 at global route in run20; about 1,050 sit
+  on the fabric stretch of scan chain 0, whose hops all fall short by the 60 ps hold
+  uncertainty of `fab_clk`, and about 990 on hops that also feed the next register's data
+  pin), and power at TT at or below 70 mW (not measured: no routed database of this work has
+  been signed off). The input-port registers of `u_ingest`, which the tree step sets near the
+  mean arrival that the input budgets count from, have not been moved early.
 * The ECO stage routes every signal net again whenever it touches one (68 minutes in run16,
   for 1 hold buffer). Routing only the touched nets was tried on run10's database and
   stopped at 886,669 violations and 36 GB in the router's first iteration (runs/run12.rst).
 * When the ECO stage touches no net, it writes the database of the session that ran
   `extract_parasitics`, which loses short wire ends from the GDS (runs/run12.rst, Threshold
   swap and the GDS). That branch was not taken in run13, run14 or run16.
-* Scan chains are stitched by placement, not along the clock tree, and most of the 6,468 hold
-  buffers lie on scan hops between neighbouring flops.
+* In release 1.1 the scan chains are stitched by placement, not along the clock tree, and
+  about half of the 6,468 hold buffers lie on scan hops. After it the tree step reorders them
+  (runs/run20.rst).
 * One control mutant survives the bench (the bars pass, 30 of 30 and 19 of 20). Mutant 95
   (`u_ingest` `rb_valid` high in reset) can give one spurious ring result after reset, which
   the next real pass overwrites before any decision uses it. No test can catch it.
