@@ -248,3 +248,8 @@ Records
 * ``run18.rst``: the restructured resolver through global route.
 * ``run19.rst``: the SRAM clock gates and the lane carries through global route.
 * ``run20.rst``: the scan chains reordered after the tree, judged at global route.
+* ``measure_run16.txt``: release 1.1's final database measured by ``scripts/measure_release.py``
+  (a clean rebuild of 1ccea69 that repeated run16): cells and area by unit and kind, hold
+  buffers by the pins they feed with the skew that made them, ``core_clk`` arrivals by unit,
+  and sign-off's power at TT by unit and group.
+
