@@ -121,9 +121,12 @@ Figures are sign-off's (`signoff run`) unless a row names our own script. Timing
 * When the ECO stage touches no net, it writes the database of the session that ran
   `extract_parasitics`, which loses short wire ends from the GDS (runs/run12.rst, Threshold
   swap and the GDS). That branch was not taken in run13, run14 or run16.
-* In release 1.1 the scan chains are stitched by placement, not along the clock tree, and
-  about half of the 6,468 hold buffers lie on scan hops. After it the tree step reorders them
-  (runs/run20.rst).
+* In release 1.1 the scan chains are stitched by placement, not along the clock tree. Of the
+  5,450 buffers named by hold repair on its final database, 1,844 feed only scan inputs, 1,400
+  scan inputs and other pins, and 2,206 only functional pins, 2,009 of those on paths from a
+  port (`sp_data` 1,494, `sp_hdr` 379), where the capturing register's late arrival stands
+  about 35 ps after the reference register's early one at FF (runs/measure_run16.txt). After
+  release 1.1 the tree step reorders the chains (runs/run20.rst).
 * One control mutant survives the bench (the bars pass, 30 of 30 and 19 of 20). Mutant 95
   (`u_ingest` `rb_valid` high in reset) can give one spurious ring result after reset, which
   the next real pass overwrites before any decision uses it. No test can catch it.
