@@ -115,7 +115,7 @@ foreach inst $locked {
 check_placement -verbose
 utl::info FLW 933 "mvv eco: [llength $changed] cells added or resized"
 
-# Nets whose pins changed or moved
+# Nets whose pins changed, moved or were resized
 proc mvv_touched_nets {block cells_before nets_before} {
   set touched {}
   foreach net [$block getNets] {
@@ -130,7 +130,8 @@ proc mvv_touched_nets {block cells_before nets_before} {
           break
         }
         set before [dict get $cells_before [$inst getName]]
-        if {[lindex $before 1] ne [$inst getLocation] || [lindex $before 2] ne [$inst getOrient]} {
+        if {[lindex $before 0] ne [[$inst getMaster] getName] ||
+            [lindex $before 1] ne [$inst getLocation] || [lindex $before 2] ne [$inst getOrient]} {
           set moved 1
           break
         }
@@ -163,14 +164,22 @@ if {[llength $touched] > 0} {
 }
 global_route -end_incremental
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
+
+# Routed database for the final report, with the routed database's SDC beside it
 if {[llength $touched] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+} else {
+  # With no net touched we write the ECO's input again, as read from disk,
+  # not this session's database. extract_parasitics has rewritten this
+  # session's wires without the router's patches, and the GDS then lacks
+  # short wire ends, as the threshold swap's did on run10.
+  set routed [odb::dbDatabase_create]
+  odb::read_db $routed $::env(RESULTS_DIR)/6_0_eco.odb
+  odb::write_db $routed $::env(RESULTS_DIR)/6_1_fill.odb
+  utl::info FLW 935 "mvv eco: no net touched, 6_1_fill.odb written from 6_0_eco.odb as read from disk"
 }
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# The final report reads this, with the routed database's SDC beside it
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
