@@ -274,4 +274,12 @@ Later changes
      - After the tree, each chain's hops are chosen again in clock order, with its flops, ends
        and lockup latch kept (``flow/scan_reorder.tcl``).
      - runs/run20.rst, scan shift simulation
+   * - L14
+     - With no net touched, the ECO stage wrote the database of the session that had run
+       ``extract_parasitics``, whose wires lack the router's patches, so the GDS would lose
+       short wire ends, as the threshold swap's did in run10.
+     - high
+     - That branch writes the ECO's input as read from disk, and a resized cell counts as
+       touching its nets.
+     - runs/run21.rst (lvs and drc on the branch's output)
 

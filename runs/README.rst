@@ -252,4 +252,6 @@ Records
   (a clean rebuild of 1ccea69 that repeated run16): cells and area by unit and kind, hold
   buffers by the pins they feed with the skew that made them, ``core_clk`` arrivals by unit,
   and sign-off's power at TT by unit and group.
+* ``run21.rst``: the ECO stage's branch for an untouched database, shown on release 1.1's
+  rebuilt ECO database.
 
