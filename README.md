@@ -118,9 +118,12 @@ Figures are sign-off's (`signoff run`) unless a row names our own script. Timing
 * The ECO stage routes every signal net again whenever it touches one (68 minutes in run16,
   for 1 hold buffer). Routing only the touched nets was tried on run10's database and
   stopped at 886,669 violations and 36 GB in the router's first iteration (runs/run12.rst).
-* When the ECO stage touches no net, it writes the database of the session that ran
-  `extract_parasitics`, which loses short wire ends from the GDS (runs/run12.rst, Threshold
-  swap and the GDS). That branch was not taken in run13, run14 or run16.
+* In release 1.1, when the ECO stage touches no net, it writes the database of the session
+  that ran `extract_parasitics`, which loses short wire ends from the GDS (runs/run12.rst,
+  Threshold swap and the GDS). That branch was not taken in run13, run14 or run16. After
+  release 1.1 it writes its input as read from disk, shown once with a copy of the stage at a
+  0 ps hold margin, since the stage at its own 2 ps margin repairs release 1.1's database
+  again (runs/run21.rst).
 * In release 1.1 the scan chains are stitched by placement, not along the clock tree. Of the
   5,450 buffers named by hold repair on its final database, 1,844 feed only scan inputs, 1,400
   scan inputs and other pins, and 2,206 only functional pins, 2,009 of those on paths from a
