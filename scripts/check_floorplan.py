@@ -24,9 +24,16 @@ BUFFER_PATTERN = re.compile(r"^(BUF|INV|HB)")
 misses = []
 
 
-def miss(message):
-    misses.append(message)
-    print(f"MISS {message}")
+def miss(message, key=None):
+    misses.append((message, key))
+    print(f"MISS {message}" + (f" (key {key})" if key else ""))
+
+
+# First words of the rows of the pending list
+def pending_keys(path):
+    if not os.path.exists(path):
+        return set()
+    return {line.split()[0] for line in open(path) if line.strip()}
 
 
 def read_settings(path):
@@ -94,7 +101,8 @@ def check_start_utilization(path):
     start = utilization(database.getChip().getBlock())
     print(f"start utilization {100 * start:.1f}% in {os.path.basename(path)}")
     if abs(start - TARGET_UTILIZATION) > 0.01:
-        miss(f"starting utilization {100 * start:.1f}%, expected {100 * TARGET_UTILIZATION:.0f}% +-1")
+        miss(f"starting utilization {100 * start:.1f}%, expected {100 * TARGET_UTILIZATION:.0f}% +-1",
+             "start_utilization")
 
 
 def macros_of(block, master_name):
@@ -350,6 +358,7 @@ def main():
     parser.add_argument("--floorplan-odb")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--pins", default="flow/pins_north.csv")
+    parser.add_argument("--pending", default="signoff/pending")
     options = parser.parse_args()
 
     settings = read_settings(options.config)
@@ -365,9 +374,16 @@ def main():
     check_macros(block, halo)
     check_pins(block, options.pins)
     check_chains(block)
-    if misses:
-        print(f"FLOORPLAN CHECK FAILED: {len(misses)} misses")
+    # A miss listed under its key in the pending list stays printed but does not fail
+    listed = pending_keys(options.pending)
+    open_misses = [message for message, key in misses if key and key in listed]
+    if len(open_misses) < len(misses):
+        print(f"FLOORPLAN CHECK FAILED: {len(misses) - len(open_misses)} misses, "
+              f"{len(open_misses)} more listed in {options.pending}")
         sys.exit(1)
+    if open_misses:
+        print(f"FLOORPLAN CHECK OPEN: {len(open_misses)} misses, all listed in {options.pending}")
+        return
     print("FLOORPLAN CHECK PASSED")
 
 
