@@ -40,6 +40,7 @@ so the figures in the table below are still release 1.1's.
 | setup at global route | +1.6 ps | +0.06 ps |
 | GCells above 90%, worse direction | 3.73% (ECO's route) | 3.31% |
 | SRAM clocks | free-running | gated on the chip enable |
+| starting utilization (plan: 46% +-1) | 45.7% | 42.3%, missed, in `signoff/pending` |
 
 The resolver loads the predictions two cycles earlier and selects each lane's nearest
 distance before a Booth radix-4 product, so the SAD no longer waits in a delay line
@@ -113,7 +114,9 @@ Figures are sign-off's (`signoff run`) unless a row names our own script. Timing
   on the fabric stretch of scan chain 0, whose hops all fall short by the 60 ps hold
   uncertainty of `fab_clk`, and about 990 on hops that also feed the next register's data
   pin), and power at TT at or below 70 mW (not measured: no routed database of this work has
-  been signed off). The input-port registers of `u_ingest`, which the tree step sets near the
+  been signed off). With the released outline kept, the starting utilization falls to 42.3%
+  against the plan's 46%, and the floorplan check in CI reports it as an open miss listed in
+  `signoff/pending`. The input-port registers of `u_ingest`, which the tree step sets near the
   mean arrival that the input budgets count from, have not been moved early.
 * The ECO stage routes every signal net again whenever it touches one (68 minutes in run16,
   for 1 hold buffer). Routing only the touched nets was tried on run10's database and
