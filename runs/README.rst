@@ -215,6 +215,17 @@ corner. Overflow is the global route's total. Area is the synthesized standard-c
      - 66,237 synthesized
      - 15,114
 
+   * - ``run22``
+     - 9e81ef4 with a trial port hook (run19's placement)
+     - tree step, stopped
+     - -1,552 (after the step's repair)
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 66,237 synthesized
+     - 15,114
+
 Records
 -------
 
@@ -254,4 +265,6 @@ Records
   and sign-off's power at TT by unit and group.
 * ``run21.rst``: the ECO stage's branch for an untouched database, shown on release 1.1's
   rebuilt ECO database.
+* ``run22.rst``: input-port registers aimed ahead of the mean, a failed trial of the tree
+  step's port hook.
 

@@ -117,7 +117,8 @@ Figures are sign-off's (`signoff run`) unless a row names our own script. Timing
   been signed off). With the released outline kept, the starting utilization falls to 42.3%
   against the plan's 46%, and the floorplan check in CI reports it as an open miss listed in
   `signoff/pending`. The input-port registers of `u_ingest`, which the tree step sets near the
-  mean arrival that the input budgets count from, have not been moved early.
+  mean arrival that the input budgets count from, are not yet aimed ahead of it: the one
+  trial gave the 326 edge registers an unbuffered gate of their own (runs/run22.rst).
 * The ECO stage routes every signal net again whenever it touches one (68 minutes in run16,
   for 1 hold buffer). Routing only the touched nets was tried on run10's database and
   stopped at 886,669 violations and 36 GB in the router's first iteration (runs/run12.rst).
