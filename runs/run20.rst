@@ -64,3 +64,22 @@ What remains on scan inputs after the reorder is mostly the fabric stretch of ch
 1,050 buffers, about five on each of its 214 hops, from the 60 ps hold uncertainty) and pairs
 where one register feeds the next one's data pin as well (about 990, most of them shared with
 the hold repair of that data path). Neither changes with the order.
+
+Detailed route
+--------------
+
+The same build then went on through detailed route and the flow's final report at eight
+threads (no ECO, no sign-off). The router ended with 0 violations after 1 h 12 min, at a peak
+of 31.2 GB. With the flow's own extraction, the final report reads setup +14.1 ps (TNS 0) and
+hold -5.0 ps at FF (TNS -15.4 ps, left for the ECO stage), with no slew or capacitance
+violation. ``scripts/check_clock.tcl`` on that database and its SPEF:
+
+.. code-block:: text
+
+   ok   core_clk skew 47.8 ps, limit 75 ps
+   ok   core_clk insertion 414.4 ps, limit 500 ps
+   ok   core_clk skew 32.4 ps, limit 60 ps      (fast)
+   ok   core_clk insertion 236.8 ps, limit 300 ps (fast)
+
+Release 1.1 read 94.7 ps and 58.8 ps on its final database, where the resolver's delay line
+spread from 373.6 to 463.3 ps. These are the flow's database and extraction, not sign-off's.

@@ -29,8 +29,9 @@ to the middle of its registers when they read a slow edge on its estimate
 **After release 1.1: work toward release 1.2, not signed off.** The commits after 1ccea69
 take area and power out of the block without changing what the ME and the top level see:
 function, ports, pins, outline, modes, scan chains and the 29-cycle latency stay. They have
-been run through the bench and through the global route only (runs/run17.rst to run20.rst),
-so the figures in the table below are still release 1.1's.
+been run through the bench, through the global route, and once through detailed route
+without the ECO (runs/run17.rst to run22.rst), so the figures in the targets table are still
+release 1.1's.
 
 | Figure | Release 1.1 (run16) | After release 1.1 (run20, global route) |
 |---|---|---|
@@ -38,6 +39,8 @@ so the figures in the table below are still release 1.1's.
 | resolver cells, registers | 31,309, 3,374 | 22,847, 1,673 |
 | hold buffers | 6,467 to global route (6,468 signed off) | 5,125 to global route |
 | setup at global route | +1.6 ps | +0.06 ps |
+| routed, flow's extraction (no ECO) | setup +15.4 ps, hold -5.9 ps | setup +14.1 ps, hold -5.0 ps |
+| `core_clk` skew slow / fast (`check_clock.tcl`) | 94.7 / 58.8 ps (final) | 47.8 / 32.4 ps (routed, no ECO) |
 | GCells above 90%, worse direction | 3.73% (ECO's route) | 3.31% |
 | SRAM clocks | free-running | gated on the chip enable |
 | starting utilization (plan: 46% +-1) | 45.7% | 42.3%, missed, in `signoff/pending` |
