@@ -83,3 +83,6 @@ violation. ``scripts/check_clock.tcl`` on that database and its SPEF:
 
 Release 1.1 read 94.7 ps and 58.8 ps on its final database, where the resolver's delay line
 spread from 373.6 to 463.3 ps. These are the flow's database and extraction, not sign-off's.
+
+.. image:: routed_run20.png
+   :alt: run20's routed flow database, cells coloured by unit (make final-image FINAL_VARIANT=base)
