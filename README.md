@@ -165,8 +165,10 @@ pytest and then runs the test command:
 
 It runs the reference model's tests, `signoff run signoff/mvv.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check
-(`scripts/check_floorplan.py`) and `signoff run --early` on the placed database. A clean
-clone of 0e95bd5 took 17 minutes at four threads with an empty environment and HOME, beside a flow run at eight.
+(`scripts/check_floorplan.py`; a miss listed under its key in `signoff/pending` is printed
+and leaves it open, as the starting utilization is now) and `signoff run --early` on the
+placed database. A clean clone of daad4c4 took 17 minutes with an empty environment and HOME,
+beside a flow run at eight threads.
 
 `make signoff` builds everything to GDS, runs the ECO stage on the routed database, writes
 the hand-off views (`make views`) and runs the whole sign-off and our own checks (`make
