@@ -303,13 +303,15 @@ module mvv_resolver (
   // Lambda is Booth-coded in radix 4, so each lane adds five rows of 0, D or 2D, some inverted,
   // and the SAD. The inverted rows' sign corrections depend on lambda alone and fill the top of
   // row 0. lambda * D + 4 * S stays below 2^20, so the rows are cut to 20 bits.
-  logic [9:0]  lambda_ext;
+  logic [10:0] lambda_ext;
   logic [4:0]  digit_one;
   logic [4:0]  digit_two;
   logic [4:0]  digit_negative;
   logic [19:0] correction;
 
-  assign lambda_ext = {2'd0, cfg_lambda} << 1;
+  // Digit k reads bits 2k to 2k+2 of lambda_ext, so the top digit reads bit 10: lambda_ext is
+  // 11 bits wide, its top bits 0, since a bit read beyond a vector's range is X in synthesis.
+  assign lambda_ext = {3'd0, cfg_lambda} << 1;
 
   always_comb begin
     correction = '0;
