@@ -256,7 +256,8 @@ Later changes
        multiplies only that, with LAMBDA Booth-coded in radix 4. The resolver loads the
        predictions at cycle 11, the context queue giving the left prediction ahead of the
        first pass, so the penalty meets the minima unit's late readback copy and the delay
-       line goes. The result is held to cycle 26. Resolver 22,847 cells and 1,673 registers.
+       line goes. The result is held to cycle 26. Resolver 25,289 cells and 1,689 registers
+       (commit 74cd693; 22,847 and 1,673 before the fix of L15).
      - bench (all runs, 29 cycles), runs/run18.rst
    * - L12
      - Every SRAM wrapper passed the free clock to its macro, and each of the six macros drew
@@ -283,3 +284,15 @@ Later changes
        touching its nets.
      - runs/run21.rst (lvs and drc on the branch's output)
 
+   * - L15
+     - The resolver's Booth coding of LAMBDA read its top digit from bits 8 to 10 of a 10-bit
+       vector. Verilator reads the missing bit as 0, so the bench passed on the RTL, but
+       synthesis takes it as X and chose 1: the top digit became -2 x D, and the synthesized
+       netlist of the restructured resolver gave wrong choices (sign-off's gate-level bench
+       on the netlists of the run20 trial, v -8,-3 for -3,-3 in ``fab_reset``).
+     - high
+     - ``lambda_ext`` is 11 bits wide, its top bits 0. The resolver synthesized alone (Yosys,
+       generic cells) agrees with release 1.1's resolver over 60,000 random surfaces, and
+       sign-off's gate-level bench passes on the synthesized netlist before any layout
+       (``signoff run --only gatesim`` after ``make synth``).
+     - sign-off ``gatesim`` (synthesized and final netlists), runs/run23.rst

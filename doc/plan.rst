@@ -393,6 +393,12 @@ resolver, whose 16 lanes form four L1 distances, a minimum, a LAMBDA product and
 add every cycle. We therefore set ``N_OFFSETS`` to 8, the value of 8 to 16 whose total comes
 nearest the estimate of 50,000 cells. The function is not cut and nothing is padded.
 
+After release 1.1 the resolver's restructure (Resolver, and the design review's row L11)
+took the flow's synthesis from 74,146 to 68,679 cells at eight offsets, the resolver from
+31,309 to 25,289 (commit 74cd693, with the Booth coding's top digit read as 0, design review
+row L15). The total is still above 50,000, and each further offset adds about 2,580
+cells, so ``N_OFFSETS`` stays 8, the value of 8 to 16 nearest the estimate.
+
 .. list-table:: Synthesized cells at eight offsets (run02)
    :header-rows: 1
 
