@@ -4,8 +4,8 @@ MVV integration notes
 MVV is one flat hard block of 248.778 x 157.140 um that abuts the motion
 estimator (ME) along its north edge. Its surface and vector ports face the ME there, and the
 AHB-Lite, clock, reset and scan pins sit on the south edge. What is seen at the pins is
-specified in the MVV interface. Figures were measured on the final database of run16 unless
-a run is named beside them.
+specified in the MVV interface. Figures were measured on the final database of run23 (release
+1.2) unless a run is named beside them.
 
 Motion estimator side
 ---------------------
@@ -76,16 +76,16 @@ driver on it:
      - TT
      - FF
    * - ``core_clk``, port registers
-     - 392.8 ps
-     - 305.7 ps
-     - 256.2 ps
+     - 354.4 ps
+     - 277.4 ps
+     - 233.4 ps
    * - ``fab_clk``, port registers
-     - 140.3 ps
-     - 106.8 ps
-     - 88.0 ps
+     - 140.0 ps
+     - 106.9 ps
+     - 88.3 ps
 
 So at SS an ME output must be valid at MVV's ``sp_data`` pins 533 ps (889 - 356) after the
-``core_clk`` edge has reached MVV's port registers, which is 392.8 ps after it has
+``core_clk`` edge has reached MVV's port registers, which is 354.4 ps after it has
 reached MVV's ``core_clk`` pin. The timing models carry this insertion delay in their arcs, so
 the chip times the ports with them and needs no correction.
 
@@ -107,28 +107,33 @@ Clocks
 
 ``core_clk`` and ``fab_clk`` enter on the south edge and are asynchronous to each other. Each
 has its own tree inside MVV, which starts at the pin, so the chip balances its own tree to
-MVV's insertion delay. Over all registers the mean insertion is (run14):
+MVV's insertion delay. Over all registers, ``scripts/check_clock.tcl`` reads on ``mvv.spef``,
+with the 5% derate, the late arrival of the rising edge at SS and the early one at FF:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - SS, 0.63 V, 100 C
-     - TT, 0.70 V, 25 C
-     - FF, 0.77 V, 0 C
+     - SS, 0.63 V, 100 C: least, mean, most
+     - FF, 0.77 V, 0 C: least, mean, most
    * - ``core_clk``
-     - 395.2 ps
-     - 308.1 ps
-     - 258.5 ps
+     - 375.3, 405.3, 424.9 ps
+     - 210.8, 226.4, 240.7 ps
    * - ``fab_clk``
-     - 139.8 ps
-     - 106.7 ps
-     - 88.3 ps
+     - 189.3, 195.7, 211.0 ps
+     - 91.9, 96.0, 105.1 ps
 
-These are means of the early and late arrival of the rising edge, with the 5% derate, measured
-on ``mvv.spef``. The timing models give the shortest and longest path of each tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pin (``core_clk``
-at SS 289.6 and 429.8 ps for the rising edge). The view script leaves these as
-``write_timing_model`` writes them.
+The timing models give the shortest and longest path of each tree as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pin (``core_clk`` at SS
+258.6 and 388.5 ps for the rising edge). The view script leaves these as
+``write_timing_model`` writes them. The SRAM macros' clocks come from a clock gate in each
+wrapper, outside the registers' balance; on the tree step's estimate the line-buffer macros'
+clocks arrive 84 to 102 ps before the register mean at SS.
+
+Hold at MVV's pins and inside it is met with +2.9 ps at worst (FF). Timed flat at a top,
+hold inside a block has read 4 to 6 ps worse than in the block alone (``signoff help closing``,
+section asap7 at 20,000 cells and more); this has not been measured for MVV, since no top exists, and a chip that
+times MVV flat should look for it.
 
 Resets
 ~~~~~~
@@ -173,9 +178,10 @@ each M9 strap.
      - y = 6.16 to 7.76, x = 8.56 to 226.16
 
 MVV is held to a static drop of 3% on each rail, with 3 mW for each 64x256 macro and 1 mW for
-each 256x64 macro, fed at the M9 pins as ideal sources. Sign-off of run16 read 1.84% (12.9 mV,
-at the line buffer macro LB3) on VDD and 1.58% (11.1 mV) on VSS over the workload at TT, which
-leaves 1.16% of VDD and 1.42% of VSS for the chip's grid and bumps down to the M9 pins.
+each 256x64 macro, fed at the M9 pins as ideal sources. Sign-off of run23 read 1.34% (9.35 mV,
+near the surface banks' channel) on VDD and 1.32% (9.22 mV) on VSS over the workload at TT,
+which leaves 1.66% of VDD and 1.68% of VSS for the chip's grid and bumps down to the M9 pins.
+MVV drew 63.03 mW at TT over the workload in that run.
 
 Keep-outs
 ~~~~~~~~~
@@ -199,15 +205,15 @@ functional operation. The eight chains are:
      - Clock
      - ``scan_out``
    * - 0
-     - 1,459
+     - 1,251
      - ``fab_clk`` for the first 215, then ``core_clk``
      - inverted
-   * - 1, 5
-     - 1,460, 1,460
+   * - 1, 4, 5
+     - 1,250, 1,250, 1,252
      - ``core_clk``
      - true
-   * - 2, 3, 4, 6, 7
-     - 1,459, 1,461, 1,457, 1,459, 1,459
+   * - 2, 3, 6, 7
+     - 1,251, 1,251, 1,249, 1,251
      - ``core_clk``
      - inverted
 
@@ -216,7 +222,9 @@ Chain 0 passes from ``fab_clk`` to ``core_clk`` through one lockup latch, ``scan
 across that latch, so the tester drives them in phase.
 Inverted means that a chain holds an odd number of inverting scan flops (SDFH has only QN).
 Chain lengths are from the flow's ``scan_chains.txt`` report, and the polarity from the shift
-simulation of ``make own-checks`` on run16's final database.
+simulation of ``make own-checks`` on run23's final database. The tree step chooses each
+chain's order again after the tree is built, in order of clock arrival, so the order of the
+flops in a chain is the one in ``mvv.v``, not the placement's.
 
 Views
 -----
@@ -281,5 +289,7 @@ shortest at SS.
 the models in an empty top with those of ``mvv.v`` and ``mvv.spef``, both under the port
 constraints of ``mvv_func.sdc``. The tolerance is 5 ps. The reset pins are left out, because
 their paths are under the crossing bound, which a model cannot carry. The worst difference was
-3.7 ps at SS, 3.1 ps at TT and 2.8 ps at FF (run16), each at ``ahb_hrdata[0]`` for the rising
-edge in setup.
+4.6 ps at SS (``ahb_hrdata[8]``, rising), 3.9 ps at TT (``ahb_hrdata[4]``, rising) and 4.4 ps
+at FF (``ahb_hrdata[8]``, falling), each in setup (run23; 3.7, 3.1 and 2.8 ps in release 1.1).
+The margin to the 5 ps tolerance is thin, so a later change in the models or the block can
+make this check fail without a fault in the views.

@@ -226,6 +226,17 @@ corner. Overflow is the global route's total. Area is the synthesized standard-c
      - 66,237 synthesized
      - 15,114
 
+   * - ``run23``
+     - 74cd693 (release 1.2)
+     - release run: GDS, ECO, sign-off
+     - +9.3 sign-off
+     - 0
+     - +2.9 sign-off, 5,958 hold buffers
+     - 0
+     - passed (sign-off)
+     - 68,679 synthesized
+     - 15,378
+
 Records
 -------
 
@@ -267,4 +278,10 @@ Records
   rebuilt ECO database.
 * ``run22.rst``: input-port registers aimed ahead of the mean, a failed trial of the tree
   step's port hook.
-
+* ``run23.rst``: the gate-level fault of the Booth coding (a bit read beyond its vector) and
+  its fix, and the release 1.2 run, one ``make signoff`` from a fresh clone, with ``signoff
+  run --record`` and ``--release``.
+* ``measure_run23.txt``: release 1.2's final database measured by
+  ``scripts/measure_release.py``, as ``measure_run16.txt`` for release 1.1.
+* ``run23_signoff.txt``, ``run23_own_checks.txt``, ``run23_record.txt``,
+  ``run23_release.txt``: excerpts of the release run's outputs.

@@ -66,7 +66,194 @@ read its ``synth/`` items (the ``final/`` items fail until a layout exists).
 Release run
 -----------
 
-One ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8`` from a fresh clone of 74cd693, started
-03:06 UTC.
+One ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8`` from a fresh clone of 74cd693, with no
+hand step, started at 03:06 UTC: every stage, the ECO, the views, ``signoff run`` on the
+ECO database and ``make own-checks``. The sign-off step ended at 07:12, 4 hours 6 minutes
+in.
 
-(figures follow when the run ends)
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis and scan swap
+     - 2.6 min (Yosys)
+     - 68,679 cells (resolver 25,289, 1,689 registers); 10,389 flops swapped to scan flops
+   * - Floorplan, placement
+     - 1 min, 9 min
+     - starting utilization 43.0% (``check_floorplan.py``), 8 chains of 1,249 to 1,252 flops
+   * - Tree
+     - 12 min
+     - SRAM gates placed 2.7 to 2.9 um from their macro pins, 6 SRAM clock buffers, 0 leaf
+       buffers moved (worst register 71.6 ps on the estimate), 184 balance buffers, latest
+       register 438.8 ps; chains reordered, 1,094 ``core_clk`` hops expected below 10 ps,
+       SI wire 43,191 um; setup -20.7 ps after the step's repair (``sp_valid`` to
+       ``u_ingest/edge_gate`` ENA), 5,223 hold buffers
+   * - Global route
+     - 13 min
+     - setup +0.24 ps after repair, 727 hold buffers, overflow 0
+   * - Detailed route
+     - 83 min, 31.3 GB peak
+     - 0 violations
+   * - Final report
+     - 6 min
+     - flow extraction: setup +13.0 ps, hold -0.65 ps
+   * - ECO, its final report
+     - 89 min (82 min of detailed routing, 33.1 GB peak), 5 min
+     - 13 hold endpoints at the 2 ps margin, 8 hold buffers, 8 cells added or resized, 16 nets
+       touched, the wires of 75,485 nets removed and routed again, 0 violations
+   * - Views, sign-off
+     - 25 min
+     - see below
+
+Hold buffers inserted in all: 5,958 (release 1.1: 6,468).
+
+Sign-off
+--------
+
+The sign-off run inside ``make signoff`` (``runs/run23_signoff.txt``) passed 28 checks and
+failed only ``record``:
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 612 s
+   PASS  power        4 of 4 items passed, 442 s
+   FAIL  record       14 of 20 items passed, 0 s
+           fail cell_area_um2: 11259, recorded as 12365 (within 247)
+           fail excepted_endpoints: 1096, recorded as 1062 (within 0.02)
+           fail power_mw: 63.032, recorded as 80.681 (within 1.61)
+           fail synth_cells: 68673, recorded as 74140 (within 1.48e+03)
+           fail timed_endpoints: 42034, recorded as 48696 (within 974)
+           fail wire_length_um: 5.087e+05, recorded as 5.5635e+05 (within 1.11e+04)
+   SIGNOFF FAIL mvv (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` compared with release 1.1's figures in ``runs/signoff.csv``; each figure that it
+failed moved as this work meant it to: fewer cells, registers and endpoints, less area,
+wire and power. ``excepted_endpoints`` rose from 1,062 to 1,096 with the SRAM clock gates
+and the resolver's registers. ``signoff run --record`` then wrote run23's figures (After the
+run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run16 (release 1.1)
+     - run23
+   * - setup at SS, TT, FF (``func``)
+     - +11.9, +157.3, +217.8 ps
+     - +9.3, +153.2, +216.8 ps
+   * - hold, worst (FF)
+     - +0.8 ps
+     - +2.9 ps
+   * - ``shift`` setup at SS
+     - +2.18 ns
+     - +2.20 ns
+   * - worst slew, capacitance
+     - 0.286 ns, 18.6 fF
+     - 0.269 ns, 17.5 fF
+   * - clock slew at TT
+     - 41.3 ps
+     - 39.5 ps
+   * - port registers from the mean, SS
+     - 27.6 ps
+     - 23.2 ps
+   * - IR drop VDD, VSS
+     - 1.84%, 1.58%
+     - 1.34% (9.35 mV), 1.32% (9.22 mV)
+   * - power at TT
+     - 80.68 mW
+     - 63.03 mW
+   * - clock, registers, combinational, macros
+     - 19.06, 15.58, 17.00, 29.04 mW
+     - 15.39, 12.87, 17.07, 17.70 mW
+   * - wire length
+     - 556,346 um
+     - 508,699 um
+   * - standard-cell area (sign-off)
+     - 12,365 um2
+     - 11,259 um2
+   * - drc markers in the stock rules, not judged
+     - 40,849 (17 rules)
+     - 38,613 (18 rules)
+
+The setup path at SS runs from ``u_resolver/lane_base_q[0]`` to
+``u_resolver/nearer_high_q[184]``; at TT and FF it is ``sp_valid`` to the ENA of
+``u_ingest/edge_gate``, the path that the tree step's repair left at -20.7 ps and global
+route's repair closed.
+
+Power
+-----
+
+From ``runs/measure_run23.txt`` (``scripts/measure_release.py`` on the ECO database with
+sign-off's instance report): the six macros draw 7.70 mW from their Liberty (19.4 mW in
+release 1.1) plus the limits' 10.00 mW of estimates. The line-buffer macros are enabled in
+6.0 to 6.5% of the workload's cycles, and their gated clocks run at 67.5 to 73.1 MHz; each
+draws 0.31 to 0.33 mW against 3.2 mW before. The surface banks are enabled every cycle and
+stay at 3.2 mW each. The clock network fell from 19.06 to 15.39 mW and the registers from
+15.58 to 12.87 mW, mostly in the resolver (7.30 mW in all against 9.8).
+
+Hold buffers
+------------
+
+5,582 named hold buffers remain on the final database (release 1.1: 5,450 by the same
+count): 1,513 feed only scan inputs (1,844), 1,896 scan inputs and other pins (1,400), and
+2,173 only functional pins (2,206), 2,070 of those from a port. By start: 1,818 from
+``u_ingest`` registers, 1,526 from ``sp_data`` and 451 from ``sp_hdr``. ``core_clk`` paths
+show a median of 35.8 ps from launch to capture at FF, against a spread of 29.9 ps over all
+``core_clk`` registers, so hold repair works against the OCV derates on the two clock paths
+as much as against the skew. The scan reorder held the scan-only class near 1,500 but the
+total stayed near release 1.1's, with more buffers on the ``u_ingest`` port and edge
+register paths than in run20. The aim of 2,000 is not met.
+
+Own checks
+----------
+
+``make own-checks`` (``runs/run23_own_checks.txt``) passed every item, the ``core_clk`` skew
+included:
+
+.. code-block:: text
+
+   core_clk  all          9790    375.3    424.9    405.3     49.6      424.9          -
+   ok   core_clk skew 49.6 ps, limit 75 ps
+   ok   core_clk insertion 424.9 ps, limit 500 ps
+   OWN CHECKS PASSED
+
+At the fast corner ``core_clk`` reads 29.9 ps of skew (limit 60) and 240.7 ps of insertion
+(limit 300); ``fab_clk`` 21.7 and 211.0 ps slow, 13.1 and 105.1 ps fast. Release 1.1 read
+94.7 ps slow: its earliest registers were the SAD delay line's, which is gone. Congestion on
+the ECO's global route: overflow 0, horizontal 3.04%, vertical 0.20%, all layers 0.13%. Pins
+389 of 389 in their slots. Utilization 46.0%, SLVT 9,934 of 75,032 cells (13.2%). Port
+paths: 320 of 323 port inputs registered at the edge, worst setup 26.2 ps at ``sp_valid``
+(SS), worst hold 6.0 ps at ``vp_ready`` (FF). Scan shift simulation: 8 chains, 10,005 flops,
+PASS. Four-state reset simulation: 0 unknown samples, XPROP PASS. The floorplan check
+(``make check-floorplan`` on this build) reads a starting utilization of 43.0%, an open miss
+listed in ``signoff/pending``.
+
+``make signoff`` itself ended with exit status 2 after 4 hours 14 minutes, because the
+sign-off step's verdict was FAIL on ``record`` alone.
+
+After the run
+-------------
+
+``signoff run --record -j 7`` on the ECO database (``runs/run23_record.txt``) wrote run23's
+figures to ``runs/signoff.csv`` and ended ``SIGNOFF PASS mvv: 28 passed``, with ``record``
+not applicable while it records. ``signoff run --release -j 8`` (``runs/run23_release.txt``),
+where nothing may be open, then ended ``SIGNOFF PASS mvv: 29 passed``, ``record`` 20 of 20.
+``make check-views`` beside them: VIEWS CHECK PASSED, worst model against netlist +4.6 ps at
+SS (``ahb_hrdata[8]``), +3.9 ps at TT, +4.4 ps at FF, against the 5 ps tolerance. ``make
+final-image`` gave ``runs/final_run23.png``, and ``scripts/measure_release.py`` gave
+``runs/measure_run23.txt``.
+
+CI: ``.ci/run`` in a fresh clone of a121008 (the release commit with this record's first
+part; no code differs from the landing commit), with ``env -i`` and an empty HOME, passed
+in 16 minutes 45 seconds beside the sign-off runs.
+
+Open
+----
+
+* Resolver cells (25,289 against 20,000), hold buffers (5,958 against 2,000) and the
+  starting utilization (43.0% against 46%) stand in ``signoff/pending``.
+* The ECO still routes every signal net again (8 hold buffers, 82 minutes of detailed routing).
+* The gate-level bench needs a routed database to run as a whole; trials run its synthesized
+  half.

@@ -5,57 +5,63 @@ every 8x8 block and direction the motion estimator sends a 16x8 SAD surface. MVV
 how similar the surface is to itself at eight lattice offsets, finds its minima, and when the
 surface looks periodic it returns the candidate that agrees best with the neighbouring
 vectors. It accepts one surface every 8 cycles at 1.125 GHz and returns each vector within 36
-cycles. The block is one flat level on ASAP7, 74,146 synthesized cells and six SRAM macros,
+cycles. The block is one flat level on ASAP7, 68,679 synthesized cells and six SRAM macros,
 built with OpenROAD-flow-scripts and our own hooks.
 
-![Final layout of run16, cells coloured by unit: the surface banks SB0 and SB1 at the south edge, the line buffers LB0 to LB3 south-east](runs/final_run16.png)
+![Final layout of run23, cells coloured by unit: the surface banks SB0 and SB1 at the south edge, the line buffers LB0 to LB3 south-east](runs/final_run23.png)
 
-**Release 1.1: SIGNOFF PASS.** Release 1.1 is commit ae5d4ec. Its release run, run16
-(runs/run16.rst), built the block from a fresh clone with one `make signoff`: every stage to
+**Release 1.2: SIGNOFF PASS (`signoff run --release`, 29 checks).** Release 1.2 is commit 74cd693. Its release run, run23
+(runs/run23.rst), built the block from a fresh clone with one `make signoff`: every stage to
 GDS, the ECO, the hand-off views, the whole `signoff run` in `func` and `shift` at every
-corner, and our own checks. The sign-off run inside `make signoff` gave SIGNOFF PASS with 29
-checks passed (frozen, antenna, rebuilt, levels and faults not applicable), and so did
-`signoff run --release`, where nothing may be open; `signoff run --record` then wrote run16's
-figures to `runs/signoff.csv`. Our own checks pass but for one item: the plan's `core_clk`
-skew at the slow corner is 94.7 ps against 75 ps, which stands in `signoff/pending` after
-three attempts (Open items). The hand-off views (`make views`, doc/integration.rst) were
-written from this database, and `make check-views` read them back.
+corner, and our own checks. The sign-off run inside `make signoff` passed 28 checks and failed only
+`record`, whose figures moved by design from release 1.1's in `runs/signoff.csv` (power
+-22%, cells -7%, area -9%, wire -9%); `signoff run --record` then wrote run23's figures,
+and `signoff run --release`, where nothing may be open, ended SIGNOFF PASS with 29 checks passed (frozen, antenna, rebuilt, levels and faults not
+applicable). Our own checks
+all pass, the `core_clk` skew included (49.6 ps slow against 75 ps). The hand-off views
+(`make views`, doc/integration.rst) were written from this database, and `make check-views`
+read them back and passed. The aims of the work after release 1.1 that were not met, the resolver at 20,000
+cells and 2,000 hold buffers, stand in `signoff/pending` with the starting utilization
+(Open items).
 
-Release 1.0 (commit 973f0bf, run14) missed sign-off's clock slew at TT on the 16
-`u_ingest/out_bank` registers (68.2 ps against 60 ps). The tree step now moves a leaf buffer
-to the middle of its registers when they read a slow edge on its estimate
-(`flow/cts_leaves.tcl`, doc/design_review.rst L10), and run16 reads 41.3 ps at worst.
+Release 1.2 takes area and power out of release 1.1 without changing what the ME and the top
+level see: function, ports, pins and their slots, outline, modes, clocks, the eight scan
+chains and the 29-cycle isolated latency stay. The resolver loads the predictions two cycles
+earlier and selects each lane's nearest distance before a Booth radix-4 product, so the SAD
+no longer waits in a delay line (doc/design_review.rst L11, L15). Each SRAM wrapper gates the
+macro clock on its chip enable (L12), the tree step reorders the scan chains by clock arrival
+(L13), and the ECO stage writes an untouched database as read from disk (L14).
 
-**After release 1.1: work toward release 1.2, not signed off.** The commits after 1ccea69
-take area and power out of the block without changing what the ME and the top level see:
-function, ports, pins, outline, modes, scan chains and the 29-cycle latency stay. They have
-been run through the bench, through the global route, and once through detailed route
-without the ECO (runs/run17.rst to run22.rst), so the figures in the targets table are still
-release 1.1's.
-
-| Figure | Release 1.1 (run16) | After release 1.1 (run20, global route) |
+| Figure | Release 1.1 (run16) | Release 1.2 (run23) |
 |---|---|---|
-| synthesized cells (flow synthesis, before scan swap) | 74,146 | 66,237 |
-| resolver cells, registers | 31,309, 3,374 | 22,847, 1,673 |
-| hold buffers | 6,467 to global route (6,468 signed off) | 5,125 to global route |
-| setup at global route | +1.6 ps | +0.06 ps |
-| routed, flow's extraction (no ECO) | setup +15.4 ps, hold -5.9 ps | setup +14.1 ps, hold -5.0 ps |
-| `core_clk` skew slow / fast (`check_clock.tcl`) | 94.7 / 58.8 ps (final) | 47.8 / 32.4 ps (routed, no ECO) |
-| GCells above 90%, worse direction | 3.73% (ECO's route) | 3.31% |
-| SRAM clocks | free-running | gated on the chip enable |
-| starting utilization (plan: 46% +-1) | 45.7% | 42.3%, missed, in `signoff/pending` |
+| synthesized cells (flow synthesis; sign-off `size` counts 68,673 and 74,140) | 74,146 | 68,679 |
+| resolver cells, registers (flow synthesis) | 31,309, 3,374 | 25,289, 1,689 (aim 20,000 cells, missed) |
+| registers, whole block (flops and the lockup latch, final) | 11,675 | 10,006 |
+| standard-cell area (sign-off `cell_area_um2`) | 12,365 um2 | 11,259 um2 |
+| hold buffers inserted (tree step, global route, ECO) | 6,468 (5,638, 829, 1) | 5,958 (5,223, 727, 8); aim 2,000, missed |
+| power at TT over the workload | 80.68 mW | 63.03 mW (aim 70 mW) |
+| clock network, registers, combinational, macros | 19.06, 15.58, 17.00, 29.04 mW | 15.39, 12.87, 17.07, 17.70 mW |
+| setup at SS, `func` | +11.9 ps | +9.3 ps |
+| worst hold (FF) | +0.8 ps | +2.9 ps |
+| `core_clk` skew slow / fast (`check_clock.tcl`, plan 75 / 60 ps) | 94.7 / 58.8 ps | 49.6 / 29.9 ps |
+| `core_clk` insertion slow / fast (plan 500 / 300 ps) | 468.3 / 268.3 ps | 424.9 / 240.7 ps |
+| utilization at the floorplan (plan 46% +-1), final (`check_vt.py`) | 45.7%, 48.9% | 43.0% (missed), 46.0% |
+| wire length | 556,346 um | 508,699 um |
+| GCells above 90%, horizontal / vertical | 3.73% / 0.20% | 3.04% / 0.20% |
 
-The resolver loads the predictions two cycles earlier and selects each lane's nearest
-distance before a Booth radix-4 product, so the SAD no longer waits in a delay line
-(doc/design_review.rst L11). Each SRAM wrapper gates the macro clock (L12), and the tree step
-reorders the scan chains by clock arrival (L13).
+Release 1.1 (commit ae5d4ec, run16) signed off with the same bench, limits and outline.
+Release 1.0 (commit 973f0bf, run14) missed sign-off's clock slew at TT on the 16
+`u_ingest/out_bank` registers; the tree step has since moved a leaf buffer beside them
+(`flow/cts_leaves.tcl`, doc/design_review.rst L10).
 
 The RTL was frozen at commit bd38f8c (doc/plan.rst, RTL freeze). Changes since, each with its
 reason: the vector counter steps from a registered transfer flag, after sign-off of run10
 missed setup from `vp_ready` to its clock gate, `u_minima`'s `ring_id` register and clock
 gate were removed because they reach no output (doc/design_review.rst, L3 and L4), and after
 release 1.1 the resolver, the context queue's left prediction and the SRAM wrappers changed
-for size and power (L11, L12). The outline is fixed at run10's (doc/plan.rst, Floorplan).
+for size and power (L11, L12), and the resolver's Booth coding was corrected after sign-off's
+gate-level bench failed on a trial's netlists (L15). The outline is fixed at run10's
+(doc/plan.rst, Floorplan).
 
 ## Targets and results
 
@@ -64,79 +70,73 @@ Figures are sign-off's (`signoff run`) unless a row names our own script. Timing
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed (`make signoff`, and `signoff run --release`) | run16 |
-| core clock setup, `func` | 889 ps, uncertainty 27 ps, 5% OCV | +11.9 ps at SS, +157.3 ps at TT, +217.8 ps at FF | run16 |
-| hold, both modes | uncertainty 8 ps (core), 60 ps (fabric) | met at every corner, worst +0.8 ps at FF | run16 |
-| `shift` mode setup | 5 ns | +2.18 ns at SS | run16 |
-| slew and capacitance | Liberty limits | met at every corner, worst slew 0.286 ns against 0.32 ns, capacitance 18.6 fF against 23.0 fF | run16 |
-| clock slew (`clocks`) | 60 ps at TT | 41.3 ps, 0 of 11,675 clock pins over | run16 |
-| port registers (`clocks`) | 5% of the period (44.5 ps) from the mean | 27.6 ps at SS | run16 |
-| DRC | no rule beyond a stock block's | passed (80 of 400 windows; 40,849 markers in 17 stock rules not judged) | run16 |
-| LVS, routing | clean | passed: 0 opens, 0 shorts, 0 router violations | run16 |
-| antennas | kit rules | none in ASAP7 (N/A) | run16 |
-| static IR drop | at most 3% per rail | VDD 1.84% (12.9 mV), VSS 1.58% (11.1 mV) | run16 |
-| power | reported | 80.68 mW at TT over the workload run | run16 |
-| throughput | at least 125,000 surfaces per Mcycle | 125,000 | bench `workload`, run16 |
-| latency, row 0 to `vp_valid` | at most 36 cycles | 29 | bench `workload`, run16 |
-| coverage | 90% of lines and branches | 98.77% of lines, 95.07% of branches | run16 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run16 |
-| size | about 50,000 cells, `N_OFFSETS` 8 to 16 | 74,146 synthesized at `N_OFFSETS` = 8, 69,921 without buffers and ties (sign-off `size`) | run16 |
-| die area | 38,700 to 39,100 um2 | 39,093 um2 | run16 |
-| starting and final utilization | 46% | 45.7% at the floorplan, 48.9% final (`check_vt.py`) | run16 |
-| SLVT share | at most 25% of cells | 10.7% (8,641 of 80,923 cells) (`check_vt.py`) | run16 |
-| global route overflow | 0 | 0 (`congestion.py`) | run16 |
-| GCells above 90% usage | at most 5% in each direction | horizontal 3.73%, vertical 0.20%, all layers 0.13%, on the ECO's global route (`congestion.py`) | run16 |
-| north pin slots | every pin in its listed slot | 389 of 389 (`check_pins.tcl`) | run16 |
-| scan | eight chains, near-equal | 8 chains of 1,457 to 1,461 flops; shift simulation passes | run16 |
-| four-state reset simulation | no unknown control output | 0 unknown samples (`xprop_sim.py`) | run16 |
-| `core_clk` skew, slow and fast | 75 ps and 60 ps (doc/plan.rst) | 94.7 ps, missed, and 58.8 ps (`check_clock.tcl`) | run16 |
-| `core_clk` insertion, slow and fast | 500 ps and 300 ps | 468.3 ps and 268.3 ps | run16 |
-| `fab_clk` skew and insertion | 50/300 ps slow, 40/180 ps fast | 19.4/205.5 ps and 11.6/101.5 ps | run16 |
-| hand-off views | read back by their tools | passed, timing models within 3.7 ps of the netlist with SPEF (`make check-views`) | run16 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed (`signoff run --release`, after `--record`); inside `make signoff` 28 passed and `record` failed on the figures that moved from release 1.1 | run23 |
+| core clock setup, `func` | 889 ps, uncertainty 27 ps, 5% OCV | +9.3 ps at SS, +153.2 ps at TT, +216.8 ps at FF | run23 |
+| hold, both modes | uncertainty 8 ps (core), 60 ps (fabric) | met at every corner, worst +2.9 ps at FF | run23 |
+| `shift` mode setup | 5 ns | +2.20 ns at SS | run23 |
+| slew and capacitance | Liberty limits | met at every corner, worst slew 0.269 ns against 0.32 ns, capacitance 17.5 fF against 23.0 fF | run23 |
+| clock slew (`clocks`) | 60 ps at TT | 39.5 ps, 0 of 10,006 clock pins over | run23 |
+| port registers (`clocks`) | 5% of the period (44.5 ps) from the mean | 23.2 ps at SS | run23 |
+| DRC | no rule beyond a stock block's | passed (80 of 400 windows; 38,613 markers in 18 stock rules not judged) | run23 |
+| LVS, routing | clean | passed: 0 opens, 0 shorts, 0 router violations | run23 |
+| antennas | kit rules | none in ASAP7 (N/A) | run23 |
+| static IR drop | at most 3% per rail | VDD 1.34% (9.35 mV), VSS 1.32% (9.22 mV) | run23 |
+| power | reported; at most 70 mW at TT for release 1.2 | 63.03 mW at TT over the workload run | run23 |
+| throughput | at least 125,000 surfaces per Mcycle | 125,000 | bench `workload`, run23 |
+| latency, row 0 to `vp_valid` | at most 36 cycles | 29 | bench `workload`, run23 |
+| coverage | 90% of lines and branches | 98.82% of lines, 95.45% of branches | run23 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run23 |
+| gate-level bench | every test on the synthesized and final netlists | 22 of 22 items passed | run23 |
+| size | about 50,000 cells, `N_OFFSETS` 8 to 16 | 68,679 synthesized at `N_OFFSETS` = 8, 64,680 without buffers and ties (sign-off `size`) | run23 |
+| die area | 38,700 to 39,100 um2 | 39,093 um2 | run23 |
+| starting and final utilization | 46% | 43.0% at the floorplan, missed (`signoff/pending`), 46.0% final (`check_vt.py`) | run23 |
+| SLVT share | at most 25% of cells | 13.2% (9,934 of 75,032 cells) (`check_vt.py`) | run23 |
+| global route overflow | 0 | 0 (`congestion.py`) | run23 |
+| GCells above 90% usage | at most 5% in each direction | horizontal 3.04%, vertical 0.20%, all layers 0.13%, on the ECO's global route (`congestion.py`) | run23 |
+| north pin slots | every pin in its listed slot | 389 of 389 (`check_pins.tcl`) | run23 |
+| scan | eight chains, near-equal | 8 chains of 1,249 to 1,252 flops; shift simulation passes (10,005 flops) | run23 |
+| four-state reset simulation | no unknown control output | 0 unknown samples (`xprop_sim.py`) | run23 |
+| `core_clk` skew, slow and fast | 75 ps and 60 ps (doc/plan.rst) | 49.6 ps and 29.9 ps (`check_clock.tcl`) | run23 |
+| `core_clk` insertion, slow and fast | 500 ps and 300 ps | 424.9 ps and 240.7 ps | run23 |
+| `fab_clk` skew and insertion | 50/300 ps slow, 40/180 ps fast | 21.7/211.0 ps and 13.1/105.1 ps | run23 |
+| hand-off views | read back by their tools | passed, timing models within 4.6 ps of the netlist with SPEF (`make check-views`) | run23 |
 
 ## Open items
 
-* `core_clk` skew at the slow corner is 94.7 ps on run16's final database, against the
-  plan's 75 ps (doc/plan.rst, Timing budgets). Fast skew (58.8 ps against 60) and insertion
-  (468.3 and 268.3 ps) meet their budgets. `scripts/check_clock.tcl` measures them over every
-  flop and latch. In run14 the 768 registers behind `u_resolver/delay_gate` spread from 373.8
-  to 456.5 ps routed, where the M5 estimate that the tree step balances on had them within
-  36 ps. The global route's own parasitics show the same spread, and in run15 the tree step's
-  balance, run again on them, brought the skew to 33.8 ps at global route for 360 buffers,
-  with setup at -23.2 ps before any repair. That balance has not been carried through a
-  route. The item stands in `signoff/pending` after three attempts.
-* In release 1.1 the SRAM clock pins hang on the tree after it is built, at the leaf with the
-  nearest register, and are outside sign-off's clock slew check. Read with the flow's
-  extraction at TT on run16's routed flow database, `u_linebuf/g_macro[1]` sees 89.2 ps and
-  `g_macro[0]` 75.7 ps, within the 227 ps that the macro's Liberty allows. After release 1.1
-  each macro clock comes from its wrapper's gate through a buffer beside the pin (21 to 23 ps
-  at SS on the tree step's estimate); no routed figure exists yet.
-* The release 1.2 aims that the work after release 1.1 has not met, with the best figure so
-  far: the resolver at or below 20,000 synthesized cells (22,847 after six structures, runs/
-  run17.rst), hold buffers at or below 2,000 (5,125 at global route in run20; about 1,050 sit
-  on the fabric stretch of scan chain 0, whose hops all fall short by the 60 ps hold
-  uncertainty of `fab_clk`, and about 990 on hops that also feed the next register's data
-  pin), and power at TT at or below 70 mW (not measured: no routed database of this work has
-  been signed off). With the released outline kept, the starting utilization falls to 42.3%
-  against the plan's 46%, and the floorplan check in CI reports it as an open miss listed in
-  `signoff/pending`. The input-port registers of `u_ingest`, which the tree step sets near the
-  mean arrival that the input budgets count from, are not yet aimed ahead of it: the one
-  trial gave the 326 edge registers an unbuffered gate of their own (runs/run22.rst).
-* The ECO stage routes every signal net again whenever it touches one (68 minutes in run16,
-  for 1 hold buffer). Routing only the touched nets was tried on run10's database and
-  stopped at 886,669 violations and 36 GB in the router's first iteration (runs/run12.rst).
-* In release 1.1, when the ECO stage touches no net, it writes the database of the session
-  that ran `extract_parasitics`, which loses short wire ends from the GDS (runs/run12.rst,
-  Threshold swap and the GDS). That branch was not taken in run13, run14 or run16. After
-  release 1.1 it writes its input as read from disk, shown once with a copy of the stage at a
-  0 ps hold margin, since the stage at its own 2 ps margin repairs release 1.1's database
-  again (runs/run21.rst).
-* In release 1.1 the scan chains are stitched by placement, not along the clock tree. Of the
-  5,450 buffers named by hold repair on its final database, 1,844 feed only scan inputs, 1,400
-  scan inputs and other pins, and 2,206 only functional pins, 2,009 of those on paths from a
-  port (`sp_data` 1,494, `sp_hdr` 379), where the capturing register's late arrival stands
-  about 35 ps after the reference register's early one at FF (runs/measure_run16.txt). After
-  release 1.1 the tree step reorders the chains (runs/run20.rst).
+* Aims of the work after release 1.1 that run23 does not meet, each after three attempts, in
+  `signoff/pending` with its best figure:
+  * the resolver at or below 20,000 synthesized cells: 25,289 (31,309 in release 1.1). What
+    remains is each lane's four distance adds and compares, the Booth rows and the cost
+    compares, 16 lanes a cycle (runs/run17.rst, runs/run23.rst). The Booth-coded counts
+    of runs/run17.rst (down to 22,847) were of RTL whose top digit read a bit beyond its
+    vector; corrected, the same structure gives 25,289 (doc/design_review.rst L15).
+  * hold buffers at or below 2,000: 5,958 inserted in run23 (6,468 in release 1.1), of which
+    5,582 named hold buffers remain on the final database (runs/measure_run23.txt): 1,513
+    feed only scan inputs, 1,896 scan inputs and other pins, 2,173 only functional pins.
+    Of the last, 2,070 start at a port (`sp_data` 1,526, `sp_hdr` 451), where the capturing
+    register's late arrival stands a median 32 ps after the reference register's early one
+    at FF, and 1,818 buffers in all start at a `u_ingest` register. The input-port registers
+    of `u_ingest` are set near the mean arrival that the input budgets count from; the one
+    trial that aimed them ahead of it failed (runs/run22.rst).
+  * starting utilization: 43.0% against the plan's 46% +-1 (`check_floorplan.py`, run23), because the outline stays as
+    released while the cells fell. The floorplan check in CI reports it as an open miss.
+* The gate-level bench runs only in sign-off, which needs a routed database, and CI runs the
+  bench on the RTL in Verilator alone. A bit read beyond a vector passed there and failed in
+  gate-level simulation (doc/design_review.rst L15). Trials that change the RTL now run
+  `signoff run --only gatesim` after `make synth` and read its `synth/` items.
+* The SRAM clock pins are driven by each wrapper's clock gate and a buffer beside the pin,
+  outside the register tree's balance and outside sign-off's clock slew check. On the tree
+  step's estimate the line-buffer macros' clocks arrive 55 to 63 ps before the register mean
+  at the fast corner and 84 to 102 ps at the slow one (run23); hold repair covers their
+  inputs, and sign-off's timing through the macros rests on their typical-only views.
+* The ECO stage routes every signal net again whenever it touches one (run23: 8 hold
+  buffers, 82 minutes of detailed routing). Routing only the touched nets was tried on
+  run10's database and stopped at 886,669 violations and 36 GB in the router's first
+  iteration (runs/run12.rst).
+* The block's worst hold slack is +2.9 ps at FF. Hold inside a block has been seen 4 to 6 ps
+  worse in flat timing at a top than in the block alone (`signoff help closing`, section
+  asap7 at 20,000 cells and more), so a chip that times MVV flat should expect misses of a few ps that the block's own
+  sign-off does not show. Not measured here: no top exists.
 * One control mutant survives the bench (the bars pass, 30 of 30 and 19 of 20). Mutant 95
   (`u_ingest` `rb_valid` high in reset) can give one spurious ring result after reset, which
   the next real pass overwrites before any decision uses it. No test can catch it.
@@ -150,9 +150,10 @@ Figures are sign-off's (`signoff run`) unless a row names our own script. Timing
   black boxes there and in `lvs`, and ASAP7 has no LVS deck, so `lvs` traces metal to cell
   pins without device extraction. ASAP7 has no antenna rules.
 * The timing models come from OpenROAD's `write_timing_model`, and `scripts/view_liberty.tcl`
-  adds back the derates that it leaves out. `make check-views` found them within 3.7 ps of the
-  netlist with its SPEF (run16), against a 5 ps tolerance, and a change in how
-  `write_timing_model` writes its arcs would show there first.
+  adds back the derates that it leaves out. `make check-views` compares them with the
+  netlist and its SPEF within a 5 ps tolerance; run23 read 4.6 ps at worst (SS,
+  `ahb_hrdata[8]`), against 3.7 ps in release 1.1, so little margin is left, and a change in
+  how `write_timing_model` writes its arcs would show there first.
 
 ## Building and testing
 
@@ -167,7 +168,7 @@ It runs the reference model's tests, `signoff run signoff/mvv.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check
 (`scripts/check_floorplan.py`; a miss listed under its key in `signoff/pending` is printed
 and leaves it open, as the starting utilization is now) and `signoff run --early` on the
-placed database. A clean clone of daad4c4 took 17 minutes with an empty environment and HOME,
+placed database. A clean clone of a121008 took 17 minutes with an empty environment and HOME,
 beside a flow run at eight threads.
 
 `make signoff` builds everything to GDS, runs the ECO stage on the routed database, writes
