@@ -1,5 +1,5 @@
 run23: the gate-level fault of the Booth coding, and the release 1.2 run
-=======================================================================
+========================================================================
 
 run20 carried the work after release 1.1 through detailed route but never through the
 gate-level bench, which sign-off alone runs. Before the release run, sign-off's ``power``
@@ -247,7 +247,8 @@ final-image`` gave ``runs/final_run23.png``, and ``scripts/measure_release.py`` 
 
 CI: ``.ci/run`` in a fresh clone of a121008 (the release commit with this record's first
 part; no code differs from the landing commit), with ``env -i`` and an empty HOME, passed
-in 16 minutes 45 seconds beside the sign-off runs.
+in 16 minutes 45 seconds beside the sign-off runs, and again on 94a8bff, the commit that
+records this run, in 14 minutes 19 seconds.
 
 Open
 ----
