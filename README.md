@@ -169,7 +169,7 @@ lock,design,bench,coverage,mutants`, the flow through placement, the floorplan a
 (`scripts/check_floorplan.py`; a miss listed under its key in `signoff/pending` is printed
 and leaves it open, as the starting utilization is now) and `signoff run --early` on the
 placed database. A clean clone of 94a8bff took 14 minutes with an empty environment and HOME,
-beside a flow run at eight threads.
+with no other run on the machine.
 
 `make signoff` builds everything to GDS, runs the ECO stage on the routed database, writes
 the hand-off views (`make views`) and runs the whole sign-off and our own checks (`make
