@@ -44,12 +44,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MVV_DRIVER_LIB_SLOW) $(ADDITIONAL
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MVV_DRIVER_LIB_FAST) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The outline was derived at RTL freeze from 46% and 1.6:1 (doc/plan.rst,
-# Floorplan) and stays fixed
+# The outline is derived from 46% and 1.6:1 on the cells and macros of the
+# release 1.2 netlist at the floorplan (doc/plan.rst, Floorplan): 548 rows of
+# 0.270 um and 4,384 sites of 0.054 um, and it stays fixed for the top level
 export MVV_TARGET_UTILIZATION = 0.46
 export MVV_ASPECT_RATIO = 1.6
-export MVV_CORE_WIDTH = 244.458
-export MVV_CORE_HEIGHT = 152.820
+export MVV_CORE_WIDTH = 236.736
+export MVV_CORE_HEIGHT = 147.960
 export MVV_CORE_MARGIN = 2.16
 export MVV_PIN_LIST = $(MVV_FLOW_DIR)/pins_north.csv
 export MVV_PIN_LAYER = M5

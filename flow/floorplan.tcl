@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The outline is fixed since RTL freeze (doc/plan.rst, Floorplan)
+# The outline is fixed in flow/config.mk (doc/plan.rst, Floorplan)
 set core_width $::env(MVV_CORE_WIDTH)
 set core_height $::env(MVV_CORE_HEIGHT)
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]

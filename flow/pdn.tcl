@@ -15,9 +15,30 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # Straps: M9 upright, M8 across, and on M7 one strap right under each M9
 # strap. pdngen joins M6 to M8 only through a crossing layer, and the M7
 # tracks under an M9 strap are the ones its via stacks would block anyway.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 4.528
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 1.6
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# The strap offsets come from the core outline: as many VDD/VSS pairs (1.6 um
+# straps 1.6 um apart, 4.8 um a pair) as fit at the 21.6 um pitch, centred on
+# the core, so that the first and last pair stand equally far from the edges
+# and none is cut by them. The M9 offset moves in steps of 0.32 um, a multiple
+# of both the M9 (0.08 um) and the M7 (0.064 um) pitch, so that the M7 strap
+# under each M9 strap keeps its place on the M7 tracks.
+set pdn_core [[ord::get_db_block] getCoreArea]
+set pdn_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+proc mvv_strap_offset {extent pitch pair base step} {
+  set pairs [expr {int(floor(($extent - $pair) / $pitch)) + 1}]
+  set span [expr {($pairs - 1) * $pitch + $pair}]
+  set ideal [expr {($extent - $span) / 2}]
+  return [expr {$base + round(($ideal - $base) / $step) * $step}]
+}
+set pdn_width [expr {double([$pdn_core dx]) / $pdn_dbu}]
+set pdn_height [expr {double([$pdn_core dy]) / $pdn_dbu}]
+set m9_offset [mvv_strap_offset $pdn_width 21.6 4.8 4.0 0.32]
+set m8_offset [mvv_strap_offset $pdn_height 21.6 4.8 1.6 0.08]
+set m7_offset [expr {$m9_offset + 0.528}]
+puts [format "mvv pdn: core %.3f x %.3f um, M9 strap offset %.3f, M8 %.3f, M7 %.3f um" \
+  $pdn_width $pdn_height $m9_offset $m8_offset $m7_offset]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -99,9 +99,9 @@ def check_start_utilization(path):
     database = odb.dbDatabase.create()
     odb.read_db(database, path)
     start = utilization(database.getChip().getBlock())
-    print(f"start utilization {100 * start:.1f}% in {os.path.basename(path)}")
-    if abs(start - TARGET_UTILIZATION) > 0.01:
-        miss(f"starting utilization {100 * start:.1f}%, expected {100 * TARGET_UTILIZATION:.0f}% +-1",
+    print(f"start utilization {100 * start:.2f}% in {os.path.basename(path)}")
+    if abs(start - TARGET_UTILIZATION) > 0.005:
+        miss(f"starting utilization {100 * start:.2f}%, expected {100 * TARGET_UTILIZATION:.0f}% +-0.5",
              "start_utilization")
 
 
