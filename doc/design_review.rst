@@ -296,3 +296,14 @@ Later changes
        sign-off's gate-level bench passes on the synthesized netlist before any layout
        (``signoff run --only gatesim`` after ``make synth``).
      - sign-off ``gatesim`` (synthesized and final netlists), runs/run23.rst
+   * - L16
+     - The outline was sized once from the netlist at RTL freeze and kept after the area
+       recovery of release 1.2, so the same die held about 1,000 um2 less of cells: the
+       floorplan of run23 started at 43.0% against 46%, and the recovered area stood as white
+       space along the north edge and in the south-west corner.
+     - medium
+     - The core is sized again from the cells and macros of release 1.2's netlist at the
+       floorplan (16,079 um2 / 0.46 at 1.6:1, 236.736 x 147.960 um), the pin pitch and the
+       power straps follow from the new outline by query, and ``check_floorplan.py`` holds
+       the start to 46% +-0.5.
+     - ``check_floorplan.py`` (45.90% at the floorplan), run24

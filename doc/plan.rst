@@ -436,16 +436,30 @@ cells, so ``N_OFFSETS`` stays 8, the value of 8 to 16 nearest the estimate.
 Floorplan
 ---------
 
-The outline was sized once, from the netlist at RTL freeze, as (cell area + macro area) / 0.46
-at 1.6:1 with the long edge north. With 11,259 um2 of cells and scan flops and 5,921 um2 of
-macros this gives a core of 244.458 x 152.820 um, on the site and row grids, and with the
-2.16 um margin on each side a die of 248.778 x 157.140 um (39,093 um2). These figures are
-fixed in ``flow/config.mk``, so that a later netlist cannot move the outline that the top level
-and the ME place against. The floorplan step prints the starting utilization that they give.
-The 389 north pins then sit at a 0.624 um pitch on M5, and the
-108 south pins at 0.720 um between the west end and the first bank. The data flows from the
-north pins southward, and the macros sit on the south and east edges with their pin edges
-facing channels.
+The outline is sized from the netlist of release 1.2 (flow synthesis of commit 74cd693, run23)
+as (cell area + macro area) / 0.46 at 1.6:1 with the long edge north. At the floorplan that
+netlist holds 10,157 um2 of standard cells with their scan flops and 5,921 um2 of macros, as
+``flow/floorplan.tcl`` counts them, 16,079 um2 in all. This gives a core of 236.736 x
+147.960 um (4,384 sites and 548 rows), and with the 2.16 um margin on each side a die of 241.056 x
+152.280 um (36,708 um2). The starting utilization is then 45.90%. These figures are fixed in
+``flow/config.mk``, so that a later netlist cannot move the outline that the top level and
+the ME place against.
+
+Release 1.2 kept the outline of RTL freeze (244.458 x 152.820 um), and after its area
+recovery the same cells started at 43.0%. The recovered area then went into white space,
+mostly a band along the north edge and the south-west corner, where placement at its 0.60
+target density left cells only around the pin registers and the AHB logic. The new outline
+takes 2,331 um2 out of the core. The band along the north edge stays as the fan-in of the 389
+north pins to the edge registers and the regather, whose wires run east to west there. The
+south-west corner keeps the AHB registers and the crossing next to their pins, and the
+narrower die moves the first bank 3.9 um closer to them.
+
+The 389 north pins sit at a pitch of 12 M5 tracks (0.576 um, 0.624 um in release 1.2), the
+largest multiple of the 0.048 um track pitch at which they fit between 1 um inside each end
+of the core, and they are centred on the edge. The 108 south pins sit at 14 tracks
+(0.672 um) between the west end and the first bank. The data flows from the north pins
+southward, and the macros sit on the south and east edges with their pin edges facing
+channels.
 
 .. code-block:: text
 
@@ -467,7 +481,7 @@ two mirrored pairs in the south-east corner, forward (LB0, LB1) below backward (
 with a 10 um channel between the pin edges of each pair. The column above them holds only the
 decision, the output queue and the output registers. The context queue sits over SB1 beside
 the resolver. The south pins end before the first macro that is flush with the south edge.
-Macros are placed by query in ``flow/floorplan.tcl``, flush with the edges, on the placement
+Macros are placed by query in ``flow/macros.tcl``, flush with the edges, on the placement
 grid.
 
 The final database must stay at or below 52% utilization (cells and macros over the core

@@ -34,7 +34,7 @@ macro clock on its chip enable (L12), the tree step reorders the scan chains by 
 
 | Figure | Release 1.1 (run16) | Release 1.2 (run23) |
 |---|---|---|
-| synthesized cells (flow synthesis; sign-off `size` counts 68,673 and 74,140) | 74,146 | 68,679 |
+| synthesized cells (flow synthesis; sign-off `size` counts 68,673 in run23, and release 1.1's record holds 74,140) | 74,146 | 68,679 |
 | resolver cells, registers (flow synthesis) | 31,309, 3,374 | 25,289, 1,689 (aim 20,000 cells, missed) |
 | registers, whole block (flops and the lockup latch, final) | 11,675 | 10,006 |
 | standard-cell area (sign-off `cell_area_um2`) | 12,365 um2 | 11,259 um2 |
