@@ -1,11 +1,51 @@
 MVV integration notes
 =====================
 
-MVV is one flat hard block of 248.778 x 157.140 um that abuts the motion
+MVV is one flat hard block of 241.056 x 152.280 um that abuts the motion
 estimator (ME) along its north edge. Its surface and vector ports face the ME there, and the
 AHB-Lite, clock, reset and scan pins sit on the south edge. What is seen at the pins is
 specified in the MVV interface. Figures were measured on the final database of run23 (release
 1.2) unless a run is named beside them.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 holds the same design as release 1.2 on a smaller outline, sized from release
+1.2's netlist (see the MVV floorplan plan, section Floorplan). Function, ports, the ME's pin
+order, modes, clocks, port budgets and the scan chains' make-up are unchanged. What the ME and
+the top level place against has moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - outline (die)
+     - 248.778 x 157.140 um
+     - 241.056 x 152.280 um
+   * - core
+     - 244.458 x 152.820 um
+     - 236.736 x 147.960 um
+   * - north pins (M5)
+     - slot 0 at x = 3.324 um, pitch 0.624 um, slot 388 at 245.436 um
+     - slot 0 at x = 8.796 um, pitch 0.576 um, slot 388 at 232.284 um
+   * - south pins (M5)
+     - from x = 4.620 um at 0.720 um
+     - from x = 5.244 um at 0.672 um
+   * - surface banks SB0, SB1 (lower left corner)
+     - x = 85.104, 130.356 um, y = 2.16 um
+     - x = 81.270, 126.522 um, y = 2.16 um
+   * - line buffers LB0/LB2, LB1/LB3 (lower left corner)
+     - x = 203.148, 229.878 um, y = 2.16 and 45.36 um
+     - x = 195.426, 222.156 um, y = 2.16 and 45.36 um
+   * - M9 supply straps (pins)
+     - 12 VSS and 11 VDD, first VSS at x = 5.36 um
+     - 11 VSS and 11 VDD, first VSS at x = 9.20 um
+
+The pin list, ``mvv_pins.csv``, gives every new pin position. The north edge is 7.7 um
+shorter, so the ME's pins must move with MVV's. The y coordinates of the north pins follow the
+lower die height (pin centres at y = 152.08 um).
 
 Motion estimator side
 ---------------------
@@ -33,15 +73,15 @@ listed pin to the database.
 .. code-block:: text
 
     edge,slot,pin,layer,x_um,y_um
-    north,0,sp_data[0],M5,3.3240,156.9400
-    north,1,sp_data[16],M5,3.9480,156.9400
+    north,0,sp_data[0],M5,8.7960,152.0800
+    north,1,sp_data[16],M5,9.3720,152.0800
 
 Abutment
 ~~~~~~~~
 
 Every north pin is an M5 shape 0.024 um wide and 0.4 um long that touches the north edge of
-the outline. The pins sit at a 0.624 um pitch (slot 0 at x = 3.324 um, slot 388 at
-245.436 um). The ME's pins must lie on the same x positions, also on M5, so that each pair is
+the outline. The pins sit at a 0.576 um pitch (slot 0 at x = 8.796 um, slot 388 at
+232.284 um). The ME's pins must lie on the same x positions, also on M5, so that each pair is
 joined by a straight M5 wire across the boundary. The block's obstructions reach the north
 edge, so nothing of the ME may extend south of it.
 
@@ -151,7 +191,10 @@ Supply straps
 The supply pins are the block's M9 straps, and the chip's grid must land on them. M9 runs
 north to south and M8 east to west, both 1.6 um wide at a pitch of 21.6 um, with a VSS and a
 VDD strap 3.2 um apart in each pitch (``flow/pdn.tcl``). An M7 strap of 0.544 um lies under
-each M9 strap.
+each M9 strap. The floorplan step places as many pairs as fit in the core. Because pdngen
+takes the offset as the centre line of the first strap, the set stands 7.04 um from the west
+edge of the core and 8.90 um from the east edge, and 6.00 um from the south edge and 7.56 um
+from the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -159,23 +202,31 @@ each M9 strap.
    * - Layer
      - Net
      - Straps
-     - Position of the first, um
+     - First, um
+     - Last, um
    * - M9 (pins)
      - VSS
-     - 12
-     - x = 5.36 to 6.96, y = 2.151 to 155.760
+     - 11
+     - x = 9.20 to 10.80
+     - x = 225.20 to 226.80
    * - M9 (pins)
      - VDD
      - 11
-     - x = 8.56 to 10.16, y = 2.151 to 154.989
+     - x = 12.40 to 14.00
+     - x = 228.40 to 230.00
    * - M8
      - VSS
-     - 8
-     - y = 2.96 to 4.56, x = 5.36 to 244.56
+     - 7
+     - y = 8.16 to 9.76
+     - y = 137.76 to 139.36
    * - M8
      - VDD
      - 7
-     - y = 6.16 to 7.76, x = 8.56 to 226.16
+     - y = 11.36 to 12.96
+     - y = 140.96 to 142.56
+
+The M9 straps run from y = 2.151 to 150.129 um. The M8 VSS straps run from x = 9.20 to
+226.80 um and the VDD straps from x = 12.40 to 230.00 um.
 
 MVV is held to a static drop of 3% on each rail, with 3 mW for each 64x256 macro and 1 mW for
 each 256x64 macro, fed at the M9 pins as ideal sources. Sign-off of run23 read 1.34% (9.35 mV,
@@ -293,3 +344,33 @@ their paths are under the crossing bound, which a model cannot carry. The worst 
 at FF (``ahb_hrdata[8]``, falling), each in setup (run23; 3.7, 3.1 and 2.8 ps in release 1.1).
 The margin to the 5 ps tolerance is thin, so a later change in the models or the block can
 make this check fail without a fault in the views.
+
+The difference comes from the AHB read-data outputs, whose BUFx2 drivers sit 31 to 36 um
+north of their pins and carry the heaviest hand-off load (10 fF). It was traced on release
+1.2's views, at SS, for the worst port, ``ahb_hrdata[8]`` (rise, +4.58 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ps
+     - Cause
+   * - load step
+     - +3.91
+     - ``write_timing_model`` puts the 10 fF on the driver pin. In the netlist it sits at the
+       far end of a 36 um wire of 1,214 ohm, so the load costs 29.86 ps there (18.50 ps in
+       the buffer, 11.36 ps in the wire) against 25.96 ps in the model's table.
+   * - derate shift
+     - +0.68
+     - the view script measures the derate's shift after ``write_timing_model``, when the
+       port nets no longer carry their SPEF, so 5% of the 13.56 ps of port wire is missing
+       from the shift.
+
+The clock insertion, the output delay, the load and the table interpolation agree on both
+sides to 0.001 ps. The next ports (``ahb_hrdata[4]``, ``[11]``, ``[12]``, ``[14]``, all
+4.1 to 4.6 ps) have the same cause, and the difference follows the wire resistance times the
+load. Outputs whose buffer stands 2 um from its pin read about 0.3 ps. The hold checks show
+the same error with the opposite sign (down to -3.35 ps on ``ahb_hrdata[4]``). A chip that
+times MVV from the models therefore sees the AHB read-data outputs up to 4.6 ps early at SS,
+well inside their 1.0 ns budget. Measuring the shift before ``write_timing_model`` would
+remove the smaller part. It has not been tried.

@@ -452,7 +452,7 @@ target density left cells only around the pin registers and the AHB logic. The n
 takes 2,331 um2 out of the core. The band along the north edge stays as the fan-in of the 389
 north pins to the edge registers and the regather, whose wires run east to west there. The
 south-west corner keeps the AHB registers and the crossing next to their pins, and the
-narrower die moves the first bank 3.9 um closer to them.
+narrower die moves the first bank 3.8 um closer to them.
 
 The 389 north pins sit at a pitch of 12 M5 tracks (0.576 um, 0.624 um in release 1.2), the
 largest multiple of the 0.048 um track pitch at which they fit between 1 um inside each end
