@@ -237,6 +237,17 @@ corner. Overflow is the global route's total. Area is the synthesized standard-c
      - 68,679 synthesized
      - 15,378
 
+   * - ``run24``
+     - 595d465 (release 1.3 candidate)
+     - release run: GDS, ECO, sign-off
+     - -1.8 sign-off
+     - -3.2
+     - -1.2 sign-off, 5,583 hold buffers
+     - 0
+     - passed (sign-off)
+     - 68,679 synthesized
+     - 15,378
+
 Records
 -------
 
@@ -281,6 +292,8 @@ Records
 * ``run23.rst``: the gate-level fault of the Booth coding (a bit read beyond its vector) and
   its fix, and the release 1.2 run, one ``make signoff`` from a fresh clone, with ``signoff
   run --record`` and ``--release``.
+* ``run24.rst``: the outline sized from release 1.2's netlist, the release run that missed
+  setup by 1.8 ps and hold by 1.2 ps in sign-off, and the ECO's setup repair that follows.
 * ``measure_run23.txt``: release 1.2's final database measured by
   ``scripts/measure_release.py``, as ``measure_run16.txt`` for release 1.1.
 * ``run23_signoff.txt``, ``run23_own_checks.txt``, ``run23_record.txt``,

@@ -10,6 +10,17 @@ built with OpenROAD-flow-scripts and our own hooks.
 
 ![Final layout of run23, cells coloured by unit: the surface banks SB0 and SB1 at the south edge, the line buffers LB0 to LB3 south-east](runs/final_run23.png)
 
+**Release 1.3 candidate (run24, commit 595d465): not signed off.** The outline is sized
+again from release 1.2's netlist: core 236.736 x 147.960 um, die 36,708 um2, starting
+utilization 45.90% (was 43.0%). One `make signoff` from a fresh clone passed 27 sign-off
+groups and every own check, and missed setup at SS by 1.77 ps (2 endpoints in the
+resolver's cost compare) and hold at FF by 1.18 ps (3 endpoints, a scan input from
+`u_linebuf`); `record` failed on the outline, which moved by design, and on power (65.24 mW
+against 63.03 mW at TT). The ECO now repairs setup before hold (`flow/eco.tcl`), which read
++10.54 ps on run24's database in the flow's extraction but has not been run through routing
+and sign-off. Release 1.2 below is the last signed-off release; its outline is the one of the
+previous limits (runs/run24.rst).
+
 **Release 1.2: SIGNOFF PASS (`signoff run --release`, 29 checks).** Release 1.2 is commit 74cd693. Its release run, run23
 (runs/run23.rst), built the block from a fresh clone with one `make signoff`: every stage to
 GDS, the ECO, the hand-off views, the whole `signoff run` in `func` and `shift` at every
@@ -118,8 +129,10 @@ Figures are sign-off's (`signoff run`) unless a row names our own script. Timing
     at FF, and 1,818 buffers in all start at a `u_ingest` register. The input-port registers
     of `u_ingest` are set near the mean arrival that the input budgets count from; the one
     trial that aimed them ahead of it failed (runs/run22.rst).
-  * starting utilization: 43.0% against the plan's 46% +-1 (`check_floorplan.py`, run23), because the outline stays as
-    released while the cells fell. The floorplan check in CI reports it as an open miss.
+  * starting utilization: 43.0% in release 1.2; the outline sized again from its netlist
+    starts at 45.90% (run24, `check_floorplan.py`, now held to 46% +-0.5), so the row left
+    `signoff/pending`. Release 1.3 is not yet signed off on it (run24 missed setup by 1.77 ps
+    and hold by 1.18 ps in sign-off).
 * The gate-level bench runs only in sign-off, which needs a routed database, and CI runs the
   bench on the RTL in Verilator alone. A bit read beyond a vector passed there and failed in
   gate-level simulation (doc/design_review.rst L15). Trials that change the RTL now run
