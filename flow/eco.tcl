@@ -81,6 +81,13 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 931 "mvv eco: $name now driven by [$buffer getName], $loads loads stay on [$net getName]"
 }
 
+# Setup on the routed wires, by sizing and threshold swaps only. The flow's
+# extraction has read the worst endpoint up to 22 ps better than sign-off
+# (runs/run12.rst, Correlation), hence the 10 ps margin.
+repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_pin_swap
+report_worst_slack -max
+
 # Hold, with the port nets held (flow/hold_ports.tcl). This extraction reads
 # every endpoint within 1.6 ps of sign-off (runs/README.rst, Correlation),
 # hence the 2 ps margin.
