@@ -1,8 +1,9 @@
 // Every crossing between fab_clk and core_clk goes through this unit.
-// APPLY and the core's own request after its reset move a transfer register to the core with a
-// four-phase request and acknowledge, and the core captures the register while its synchronized
-// request is high. Error events cross as levels that the fabric acknowledges, core ready and idle
-// cross as levels, and the vector count crosses as an 8-bit Gray code that the fabric adds up.
+// Each APPLY and the core's own request after its reset move the last applied set to the core
+// with a four-phase request and acknowledge, and the core captures the transfer register while
+// its synchronized request is high. Error events cross as levels that the fabric acknowledges,
+// core ready and idle cross as levels, and the vector count crosses as an 8-bit Gray code that
+// the fabric adds up.
 module mvv_cdc (
   input  logic        fab_clk,
   input  logic        fab_rst,
@@ -35,10 +36,13 @@ module mvv_cdc (
   // Fabric side registers
   logic        transfer_clk;
   logic        total_clk;
+  logic        applied_clk;
+  logic [63:0] applied_q;
   logic [63:0] transfer_q;
   logic        request_q;
   logic        request_delay_q;
-  logic        applied_q;
+  logic        apply_pending_q;
+  logic        apply_transfer_q;
   logic [1:0]  error_ack_q;
   logic [7:0]  count_base_q;
   logic        count_base_valid_q;
@@ -52,9 +56,10 @@ module mvv_cdc (
   logic        acknowledge_q;
   logic [1:0]  error_level_q;
   logic [1:0]  error_pending_q;
-  logic        reset_delay_q;
+  logic [3:0]  reset_age_q;
   logic        count_clear_q;
   logic        ready_early_q;
+  logic        ready_late_q;
   logic        ready_level_q;
   logic        idle_level_q;
   logic [7:0]  count_gray_q;
@@ -120,24 +125,39 @@ module mvv_cdc (
   );
 
   // Fabric set handshake
+  // The core's own request after its reset reads 0 in APPLY_BUSY, so software can write an APPLY
+  // at any time it reads 0. Such an APPLY waits for the request in progress and follows it.
   logic handshake_idle;
-  logic config_needed;
+  logic apply_taken;
   logic request_start;
-  logic transfer_write;
 
   assign handshake_idle = ~request_q & ~request_delay_q & ~acknowledge_sync;
-  assign config_needed = ~config_valid_sync;
-  assign request_start = handshake_idle & (apply_start | config_needed) & ~fab_rst;
-  assign transfer_write = handshake_idle & (apply_start | (config_needed & ~applied_q)) & ~fab_rst;
-  assign apply_busy = ~handshake_idle;
+  assign apply_busy = apply_pending_q | (apply_transfer_q & ~handshake_idle);
+  assign apply_taken = apply_start & ~apply_busy & ~fab_rst;
+  assign request_start = handshake_idle & (apply_pending_q | ~config_valid_sync) & ~fab_rst;
+
+  mvv_clock_gate applied_gate (
+    .clk       (fab_clk),
+    .enable    (fab_rst | apply_taken),
+    .scan_en   (scan_en),
+    .gated_clk (applied_clk)
+  );
+
+  always_ff @(posedge applied_clk) begin
+    applied_q <= fab_rst ? DEFAULT_CONFIG : live_config;
+  end
 
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin
       request_q <= 1'b0;
-      applied_q <= 1'b0;
+      apply_pending_q <= 1'b0;
+      apply_transfer_q <= 1'b0;
     end else begin
       request_q <= request_start | (request_q & ~acknowledge_sync);
-      applied_q <= applied_q | (request_start & apply_start);
+      apply_pending_q <= apply_taken | (apply_pending_q & ~request_start);
+      if (request_start) begin
+        apply_transfer_q <= apply_pending_q;
+      end
     end
   end
 
@@ -150,14 +170,14 @@ module mvv_cdc (
 
   mvv_clock_gate transfer_gate (
     .clk       (fab_clk),
-    .enable    (transfer_write),
+    .enable    (request_start),
     .scan_en   (scan_en),
     .gated_clk (transfer_clk)
   );
 
   // Transfer register, no reset
   always_ff @(posedge transfer_clk) begin
-    transfer_q <= apply_start ? live_config : DEFAULT_CONFIG;
+    transfer_q <= applied_q;
   end
 
   // Fabric error acknowledge
@@ -189,14 +209,16 @@ module mvv_cdc (
     .gated_clk (total_clk)
   );
 
-  // The first sample with core ready high is only a base, so neither reset makes a step
+  // The first sample with core ready high is only a base, so neither reset makes a step. The
+  // sample that first reads ready low still adds, because the core's last step comes two core
+  // cycles ahead of its ready fall.
   always_ff @(posedge total_clk) begin
     if (fab_rst) begin
       count_base_valid_q <= 1'b0;
       vector_total_q <= 32'd0;
     end else begin
       count_base_valid_q <= ready_level_sync;
-      if (ready_level_sync & count_base_valid_q) begin
+      if (count_base_valid_q) begin
         vector_total_q <= vector_total_q + {24'd0, count_step};
       end
     end
@@ -265,15 +287,26 @@ module mvv_cdc (
   end
 
   // Core ready and idle levels
-  // vector_sent comes a cycle after its transfer, so the last count step can land on the
-  // first reset edge. Ready therefore falls one edge after that, and the Gray counter clears
-  // one edge later still, so the fabric takes every step and stops counting before it can
-  // sample a cleared count.
+  // vector_sent comes a cycle after its transfer, so the last count step can land on the first
+  // edge with rst high. Ready falls two edges after that step. The Gray counter clears 12 cycles
+  // after rst is released, which is more than the crossing bound and two fab_clk periods after
+  // the ready fall, so the fabric has read ready low and stopped adding before it can sample a
+  // cleared count.
+  localparam logic [3:0] CLEAR_AGE = 4'd12;
+
   always_ff @(posedge core_clk) begin
-    reset_delay_q <= rst;
-    count_clear_q <= reset_delay_q;
+    if (rst) begin
+      reset_age_q <= 4'd0;
+    end else if (reset_age_q != 4'hF) begin
+      reset_age_q <= reset_age_q + 4'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    count_clear_q <= ~rst & (reset_age_q == CLEAR_AGE - 4'd1);
     ready_early_q <= core_ready & ~rst;
-    ready_level_q <= ready_early_q & ~reset_delay_q & ~count_clear_q;
+    ready_late_q <= ready_early_q;
+    ready_level_q <= ready_late_q;
     idle_level_q <= core_idle;
   end
 

@@ -35,6 +35,7 @@ module mvv_linebuf (
   logic        block_valid;
   logic        block_direction;
   logic [9:0]  block_x;
+  logic        block_last;
   logic [31:0] block_entry;
   logic [1:0]  pending_valid;
   logic [8:0]  forward_word;
@@ -70,7 +71,6 @@ module mvv_linebuf (
   logic       same_forward;
   logic       same_backward;
   logic       flush;
-  logic       last_column;
   logic       needs_write;
   logic       write_free;
   logic       step;
@@ -86,8 +86,7 @@ module mvv_linebuf (
                          & (backward_entry[31:22] == block_entry[31:22]);
   assign flush         = block_direction ? (pending_valid[1] & ~same_backward)
                                          : (pending_valid[0] & ~same_forward);
-  assign last_column   = block_x == cfg_width - 10'd1;
-  assign needs_write   = flush | block_x[0] | last_column;
+  assign needs_write   = flush | block_x[0] | block_last;
   assign write_free    = write_target == 4'd0;
   assign step          = active & (write_free | ~needs_write);
   assign load_write    = step & needs_write;
@@ -221,9 +220,12 @@ module mvv_linebuf (
   end
 
   // Held block
+  // The last-column test is taken with the block, because a new set can arrive while the block
+  // still waits to flush a pending word.
   always_ff @(posedge block_clk) begin
     block_direction <= write_direction;
     block_x         <= write_x;
+    block_last      <= write_x == cfg_width - 10'd1;
     block_entry     <= {write_y, write_vector};
   end
 

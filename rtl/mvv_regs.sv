@@ -1,6 +1,7 @@
 // Control and status registers behind an AHB-Lite slave on fab_clk.
 // The address phase is registered and every access completes with zero wait states, except a
-// sub-word, unaligned or unmapped one, which gets the two-cycle ERROR response and changes nothing.
+// sub-word, unaligned or unmapped one, which gets the two-cycle ERROR response and changes nothing,
+// and one that comes while the synchronized reset has not yet fallen, which waits for it.
 // Write data is checked in its data phase, and a value with a bit outside the register's fields or
 // a field out of range is dropped with OKAY and sets CONFIG_ERR, because HWDATA arrives too late for ERROR.
 module mvv_regs (
@@ -63,6 +64,10 @@ module mvv_regs (
   logic [3:0]  word_q;
   logic        hreadyout_q;
   logic        hresp_q;
+  logic        held_q;
+  logic        held_late_q;
+  logic        held_write_q;
+  logic        held_good_q;
 
   logic        frame_error_q;
   logic        header_error_q;
@@ -76,15 +81,27 @@ module mvv_regs (
   logic [9:0]  height_q;
 
   // Address phase
+  // A master may start a transfer on the first edge after ahb_hresetn rises, while fab_rst is
+  // still high for two more edges. Such a transfer is held with wait states and carried out once
+  // fab_rst has fallen. The hold lapses after two edges, so a transfer started during the reset
+  // itself, where the master must drive IDLE, is not taken.
   logic       transfer_taken;
   logic       access_mapped;
+  logic       address_good;
+  logic       held;
+  logic       phase_taken;
+  logic       phase_write;
   logic       access_error;
   logic       access_good;
 
   assign transfer_taken = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign access_mapped = (ahb_haddr[11:6] == 6'd0) & (ahb_haddr[5:2] <= WORD_VECTOR_COUNT) & (ahb_haddr[1:0] == 2'd0);
-  assign access_good = transfer_taken & access_mapped & (ahb_hsize == 3'b010);
-  assign access_error = transfer_taken & ~access_good;
+  assign address_good = access_mapped & (ahb_hsize == 3'b010);
+  assign held = held_q | held_late_q;
+  assign phase_taken = held | transfer_taken;
+  assign phase_write = held ? held_write_q : ahb_hwrite;
+  assign access_good = held ? held_good_q : (transfer_taken & address_good);
+  assign access_error = phase_taken & ~access_good;
 
   // Write data checks
   logic [31:0] write_fields;
@@ -127,7 +144,7 @@ module mvv_regs (
   // Clock gates
   logic bus_active;
 
-  assign bus_active = fab_rst | ahb_hsel | read_q | write_q | hresp_q | frame_error_event | header_error_event;
+  assign bus_active = fab_rst | held | ahb_hsel | read_q | write_q | hresp_q | frame_error_event | header_error_event;
 
   mvv_clock_gate bus_gate (
     .clk       (fab_clk),
@@ -145,7 +162,18 @@ module mvv_regs (
 
   // Bus pipeline and response
   always_ff @(posedge bus_clk) begin
-    word_q <= ahb_haddr[5:2];
+    if (!held) begin
+      word_q <= ahb_haddr[5:2];
+    end
+  end
+
+  always_ff @(posedge bus_clk) begin
+    held_q <= fab_rst & transfer_taken & ~held;
+    held_late_q <= fab_rst & held_q;
+    if (!held) begin
+      held_write_q <= ahb_hwrite & transfer_taken;
+      held_good_q <= transfer_taken & address_good;
+    end
   end
 
   always_ff @(posedge bus_clk) begin
@@ -155,8 +183,8 @@ module mvv_regs (
       hreadyout_q <= 1'b1;
       hresp_q <= 1'b0;
     end else begin
-      read_q <= access_good & ~ahb_hwrite;
-      write_q <= access_good & ahb_hwrite;
+      read_q <= access_good & ~phase_write;
+      write_q <= access_good & phase_write;
       hreadyout_q <= ~access_error;
       hresp_q <= access_error | ~hreadyout_q;
     end
@@ -220,7 +248,7 @@ module mvv_regs (
 
   // Outputs close at once on reset, before the flops have taken it
   assign ahb_hrdata = (read_q & ~fab_rst) ? read_value : 32'd0;
-  assign ahb_hreadyout = hreadyout_q | fab_rst;
+  assign ahb_hreadyout = (hreadyout_q | fab_rst) & ~held;
   assign ahb_hresp = hresp_q & ~fab_rst;
 
 endmodule
