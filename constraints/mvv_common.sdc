@@ -16,9 +16,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM Liberty views are typical only, so the macros get 10% either way
+# The SRAM Liberty views are typical only, so the macros get 10% either way.
+# Their setup and hold checks grow by 10% too, since -cell_delay leaves
+# timing checks alone.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
 
 # Port groups
 set surface_inputs [get_ports {sp_data[*] sp_hdr[*] sp_sof sp_valid vp_ready}]
