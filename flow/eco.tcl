@@ -88,12 +88,12 @@ repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_pin_swap
 report_worst_slack -max
 
-# Hold, with the port nets held (flow/hold_ports.tcl). This extraction reads
-# every endpoint within 1.6 ps of sign-off (runs/README.rst, Correlation),
-# hence the 2 ps margin.
+# Hold, with the port nets held (flow/hold_ports.tcl). After the ECO's route
+# sign-off read a scan input at FF at -1.18 ps that this extraction had read
+# above the old 2 ps margin (runs/run24.rst), hence 5 ps.
 source $::env(MVV_FLOW_DIR)/hold_ports.tcl
 mvv_hold_port_nets 1
-repair_timing -hold -hold_margin 2 -setup_margin 0
+repair_timing -hold -hold_margin 5 -setup_margin 0
 mvv_hold_port_nets 0
 
 # New and resized cells are legalized around the others, which stay put
