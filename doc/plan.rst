@@ -306,19 +306,29 @@ even column in bits 31:0 and the odd one in bits 63:32. Above and above-right ar
 in one cycle. An entry holds the vector in bits 21:0 and the block row y in bits 31:22. An
 empty entry is all ones, whose row field (1023) never equals y - 1.
 
-A word is written when its odd column is decided, when the row's last column (x = WIDTH - 1)
-is decided, or when the next decided block of its direction lies in another word or row. A
-column that was never decided is written as an empty entry. A word is never written before
-both of its columns of the current row are settled, so a read never sees the current row.
-When a read and a write meet on one macro, the read goes first and the write waits a cycle.
-After a core reset all four macros are cleared in 256 cycles, and ``sp_ready`` stays low until
-that is done.
+A word is written when its odd column is decided, when the row's last column (x = WIDTH - 1) is
+decided, or when the next decided block of its direction lies in another word or row. A column
+not decided since its word was last written is written as an empty entry. A word is never
+written before both of its columns of the current row are settled, so a read never sees the
+current row. When a read and a write meet on one macro, the read goes first and the write waits
+a cycle. After a core reset all four macros are cleared in 256 cycles, and ``sp_ready`` stays
+low until that is done.
 
 For example, with WIDTH 8 and one direction at full rate, block (x, y) starts 64 cycles after
 block (x, y - 1). The latest decision whose word it reads is that of block (x + 2, y - 1),
 which started 48 cycles earlier and pushed its vector in its own cycle 28. That word is
 written by cycle 32 of that block, 16 cycles before block (x, y) starts and 25 cycles before
 its line-buffer read in cycle 9.
+
+In general a word written at a decision reaches its macro 23 to 25 cycles after the second-pass
+grant of the deciding surface, and a read comes two cycles after the grant of its own surface,
+with one second pass at a time. Counting only the surfaces that return a vector, a read
+therefore sees every word written at the decision of a surface three or more places before its
+own. It never sees one written at the decision of the surface just before it, and sees one
+written at the decision of the surface two places before only when its own grant comes late
+enough. The reference model makes every write visible to the next surface, so outside this rule
+the model and the RTL may differ. Full block rows in raster order with WIDTH 8 or more never
+come that close, as the example shows.
 
 Control and crossings
 ---------------------
