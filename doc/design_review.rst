@@ -58,8 +58,8 @@ First review
        fabric can capture 0010.
      - medium
      - Error events are levels that the fabric acknowledges. The fabric keeps the vector
-       total itself, adding the differences of the synchronized Gray count only while core
-       ready is high.
+       total itself, adding the differences of the synchronized Gray count up to the sample
+       in which it first reads core ready low.
      - ``core_reset``, ``fab_reset``
    * - R6
      - Software writes PER_THRESH while an APPLY waits for the drain, and the core captures
@@ -151,8 +151,8 @@ Second review
      - A core reset alone made VECTOR_COUNT jump to zero once core ready rose again.
      - medium
      - The 32-bit total is kept in the fabric domain, which adds the differences of
-       successive Gray samples, restarts its base after either reset and adds nothing while
-       core ready is low.
+       successive Gray samples, restarts its base after either reset and adds nothing after
+       the sample in which it first reads core ready low.
      - ``core_reset``
    * - S6
      - GEOMETRY had two minimum widths, and WIDTH 4 breaks the above-right prediction once the
@@ -193,8 +193,8 @@ Later changes
        counter's clock gate in the south-west, behind a hold delay cell on the port net.
      - high
      - The output queue registers the transfer beside the vector pins, and the counter steps
-       from that flag one cycle later. Core ready falls and the counter clears one edge later
-       each, so the fabric still takes every step before a core reset.
+       from that flag one cycle later. Core ready and the counter's clear are timed so that
+       the fabric still takes that step before a core reset (row L17).
      - bench ``core_reset`` and ``workload``, run13 sign-off
    * - L4
      - ``u_minima``'s ``ring_id`` register and its clock gate reach no output, since the
@@ -307,3 +307,15 @@ Later changes
        power straps follow from the new outline by query, and ``check_floorplan.py`` holds
        the start to 46% +-0.5.
      - ``check_floorplan.py`` (45.90% at the floorplan), run24
+   * - L17
+     - Vectors leave on consecutive edges and ``core_rst_n`` falls between two of them. The
+       transfer on the second edge after the pin stepped the Gray count on the third, and core
+       ready fell on the fourth. With no ``fab_clk`` edge between those two, the fabric's first
+       sample showed the step and ready low together and added nothing, so VECTOR_COUNT ended
+       one or two below the vectors that the ME took.
+     - medium
+     - The fabric also adds the step of the sample in which it first reads core ready low. Core
+       ready falls on the fifth edge after the pin, two core cycles after the last step, and the
+       Gray count clears 12 core cycles after the reset is released, more than the crossing
+       bound plus two ``fab_clk`` periods after the ready fall.
+     - bench test of this repair, sign-off of its layout

@@ -370,15 +370,23 @@ first.
      - core, fab
      - reset synchronizer
 
-Error events are levels that the fabric acknowledges, so a reset of either side leaves no
-false edge. The fabric keeps the 32-bit vector total itself. It adds the modulo-256
-difference of successive synchronized Gray samples, restarts its base after either reset, and
-adds nothing while core ready is low. The Gray counter steps one core cycle after each
-transfer on the vector port, from a flag that the output queue registers beside the vector
-pins, so that ``vp_ready`` never reaches the counter across the die. The last step can then
-land on the first edge of a core reset. Core ready falls one edge later, and the counter
-clears one edge after that, so the fabric takes every step and never takes the cleared count
-as one.
+Error events are levels that the fabric acknowledges, so a reset of either side leaves no false
+edge. The fabric keeps the 32-bit vector total itself. While it is counting, it adds the
+modulo-256 difference of successive synchronized Gray samples, up to and including the sample in
+which it first reads core ready low, and that sample stops the counting. The first sample after
+a fabric reset, and the first with core ready high again, only set the base. The Gray counter
+steps one core cycle after each transfer on the vector port, from a flag that the output queue
+registers beside the vector pins, so that ``vp_ready`` never reaches the counter across the die.
+
+The constraints hold every path into a synchronizer to the crossing bound of 889 ps. A core
+reset closes the vector port after the second ``core_clk`` edge after ``core_rst_n`` falls, so
+the last count step can come on the third edge. The core ready level that crosses to the fabric
+falls on the fifth edge, two core cycles (1.78 ns) after that step, which is more than the
+crossing bound on either path. The fabric therefore reads the last step together with the ready
+fall or before it, and adds it. The Gray counter clears 12 core cycles after the core reset is
+released. That is more than the crossing bound plus two ``fab_clk`` periods with their
+uncertainty (4.06 ns) after the ready fall, by which time the fabric has taken ready low even
+after a metastable first sample, so it never takes the cleared count as a step.
 
 Test
 ----
