@@ -65,8 +65,9 @@ First review
      - Software writes PER_THRESH while an APPLY waits for the drain, and the core captures
        the value while it changes.
      - medium
-     - APPLY copies the set into a transfer register without reset, which changes only while
-       the handshake is idle. The core captures it only while it sees the request.
+     - The set crosses in a transfer register without reset, which is loaded only when a
+       handshake starts and holds while it runs. The core captures it only while it sees the
+       request.
      - ``apply``, ``fab_reset``
    * - R7
      - Header bit 63 was used nowhere, so at a scene cut a periodic surface took the stale
@@ -144,8 +145,8 @@ Second review
    * - S4
      - After a core reset the fabric's "current set" could be a half-written live set.
      - medium
-     - The fabric sends the transfer register if an APPLY has happened since its last reset,
-       and otherwise loads the reset values into it first.
+     - The core's own request sends the applied set, which every APPLY loads from the live
+       registers and a fabric reset returns to the reset values.
      - ``core_reset``
    * - S5
      - A core reset alone made VECTOR_COUNT jump to zero once core ready rose again.
@@ -318,4 +319,14 @@ Later changes
        ready falls on the fifth edge after the pin, two core cycles after the last step, and the
        Gray count clears 12 core cycles after the reset is released, more than the crossing
        bound plus two ``fab_clk`` periods after the ready fall.
+     - bench test of this repair, sign-off of its layout
+   * - L18
+     - ``core_rst_n`` falls, and software, having read APPLY_BUSY = 0, writes APPLY a few ns
+       later. The fabric had already started the core's own set request, so the APPLY met a
+       busy handshake and was dropped, APPLY_BUSY rose and fell as if it had been taken, and
+       the core left reset with the older set.
+     - high
+     - Every APPLY loads the applied set and is kept pending until a handshake is free. The
+       core's own request sends the applied set, APPLY_BUSY reads 0 during it, and a pending
+       APPLY follows in a second handshake.
      - bench test of this repair, sign-off of its layout

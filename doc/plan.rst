@@ -334,13 +334,18 @@ Control and crossings
 ---------------------
 
 The AHB-Lite registers live in the ``fab_clk`` domain (MVV interface, section Registers).
-APPLY copies the register set into a transfer register that has no reset and changes only
-while the handshake is idle, and a four-phase handshake moves it to the core. A pending request
-stops the next row 0 from being accepted, never a row inside a surface, and the core takes the
-set once the surfaces in flight have drained. After its own reset the core asks for a set and
-does not accept a surface until it has one. The fabric then sends its transfer register if an
-APPLY has happened since its own last reset, and otherwise loads the reset values into it
-first.
+APPLY copies the register set into the applied set, a fabric register that a fabric reset
+returns to the reset values. A four-phase handshake moves the set to the core through a
+transfer register, which has no reset, is loaded from the applied set when a handshake starts
+and holds while it runs. A pending request stops the next row 0 from being accepted, never a
+row inside a surface, and the core takes the set once the surfaces in flight have drained.
+
+The core's set-valid flag clears in its reset. The fabric sees that two ``fab_clk`` edges later
+and starts the core's own request at once, while the core is still in reset. The core takes the
+set once its reset has ended, and the line buffer clear runs beside it. An APPLY that arrives
+during this request is kept pending and starts a second handshake once the first has completed,
+so the core ends with the last set applied. APPLY_BUSY covers only a pending APPLY and a
+handshake that an APPLY started.
 
 .. list-table:: Crossings
    :header-rows: 1
