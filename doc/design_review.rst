@@ -330,3 +330,14 @@ Later changes
        core's own request sends the applied set, APPLY_BUSY reads 0 during it, and a pending
        APPLY follows in a second handshake.
      - bench test of this repair, sign-off of its layout
+   * - L19
+     - WIDTH 24 is lowered to 21 by an APPLY while column 18 of block row 3 waits as the
+       pending even column. Block (20, 3), taken before the core saw the request, pushed its
+       decision in cycle 28, the core took the new set in cycle 29, and the held block stepped
+       under the new WIDTH as the last column. Its word was written with column 21 empty, and
+       block (21, 3) lost its above prediction.
+     - medium
+     - The last-column test is made when the decision is pushed, with the set of the block's
+       own surface, and held with the block. The other units read the set only while their
+       surface is in flight.
+     - bench test of this repair, sign-off of its layout

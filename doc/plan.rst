@@ -307,8 +307,10 @@ in one cycle. An entry holds the vector in bits 21:0 and the block row y in bits
 empty entry is all ones, whose row field (1023) never equals y - 1.
 
 A word is written when its odd column is decided, when the row's last column (x = WIDTH - 1) is
-decided, or when the next decided block of its direction lies in another word or row. A column
-not decided since its word was last written is written as an empty entry. A word is never
+decided, or when the next decided block of its direction lies in another word or row. The
+last-column test uses the WIDTH with which the block's own surface was processed, taken when the
+decision is pushed, because the core can take a new set before the block's word is written. A
+column not decided since its word was last written is written as an empty entry. A word is never
 written before both of its columns of the current row are settled, so a read never sees the
 current row. When a read and a write meet on one macro, the read goes first and the write waits
 a cycle. After a core reset all four macros are cleared in 256 cycles, and ``sp_ready`` stays
