@@ -341,3 +341,12 @@ Later changes
        own surface, and held with the block. The other units read the set only while their
        surface is in flight.
      - bench test of this repair, sign-off of its layout
+   * - L20
+     - An AHB-Lite write of PER_THRESH, or a read of ID, with its address phase on the first
+       or second ``fab_clk`` edge after ``ahb_hresetn`` rises. The fabric was still in reset
+       on those edges and dropped the address phase, yet drove ``ahb_hreadyout`` high and
+       OKAY, so the write was lost and ID read 0.
+     - high
+     - An address phase on those two edges is held with ``ahb_hreadyout`` low until the fabric
+       has left reset, at most two wait states, and is then carried out as usual.
+     - bench test of this repair, sign-off of its layout

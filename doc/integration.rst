@@ -181,10 +181,12 @@ Resets
 
 ``core_rst_n`` and ``ahb_hresetn`` are active low and may be asserted and released at any time.
 Each is synchronized inside, so the chip needs no synchronizer for them, and it leaves their
-arcs in the timing models untimed (``set_false_path -from``), because inside MVV their paths
-are held only to the crossing bound. Either domain may be
-reset alone (MVV interface, section Reset of one domain alone). With ``test_mode`` high the
-synchronizers are bypassed and the pins drive the reset nets directly.
+arcs in the timing models untimed (``set_false_path -from``), because inside MVV their paths are
+held only to the crossing bound. Either domain may be reset alone (MVV interface, section Reset
+of one domain alone). An AHB-Lite access may start on the first ``fab_clk`` edge after
+``ahb_hresetn`` rises, and it then gets up to two wait states (MVV interface, section Where
+requests meet). With ``test_mode`` high the synchronizers are bypassed and the pins drive the
+reset nets directly.
 
 Supply straps
 ~~~~~~~~~~~~~
