@@ -350,3 +350,12 @@ Later changes
      - An address phase on those two edges is held with ``ahb_hreadyout`` low until the fabric
        has left reset, at most two wait states, and is then carried out as usual.
      - bench test of this repair, sign-off of its layout
+   * - L21
+     - A write, address or enable path into any of the six macros. The constraints derated
+       the macros by 10% with ``-cell_delay``, which OpenSTA applies to arcs only, so the
+       library's 50 ps setup and hold were checked as 50 ps and not 55 ps, 5 ps less margin
+       than the plan's SRAM budget, and sign-off never checked the derated value.
+     - medium
+     - The constraints also derate the macros' timing checks by 10% (``-cell_check``), in
+       both modes, at every corner and in the hand-off SDC.
+     - sign-off timing of this repair's layout
