@@ -10,10 +10,12 @@ specified in the MVV interface. Figures were measured on the final database of r
 Changes from release 1.2
 ------------------------
 
-Release 1.3 holds the same design as release 1.2 on a smaller outline, sized from release
-1.2's netlist (see the MVV floorplan plan, section Floorplan). Function, ports, the ME's pin
-order, modes, clocks, port budgets and the scan chains' make-up are unchanged. What the ME and
-the top level place against has moved:
+Release 1.3 holds the design of release 1.2 on a smaller outline, sized from release 1.2's
+netlist (see the MVV floorplan plan, section Floorplan), with a repair at the resets and
+crossings. Function, ports, the ME's pin order, modes, clocks, port budgets and the scan chains'
+make-up are unchanged. An integrator sees the repair around a reset of one domain (MVV
+interface, sections Where requests meet and Reset of one domain alone). What the ME and the top
+level place against has moved:
 
 .. list-table::
    :header-rows: 1
