@@ -137,10 +137,11 @@ Handshake
 Both ports follow the usual valid/ready rule (MVV interface, section Ports). A transfer happens
 on every rising edge of ``core_clk`` at which valid and ready are both high. ``sp_ready`` and
 ``vp_valid`` come from registers, gated only by the synchronized core reset, so no path runs
-from an MVV input to either of them within a cycle. ``vp_ready`` acts on MVV's output register in the cycle in which it is
-high. The ME may hold ``sp_valid`` high while ``sp_ready`` is low. When ``core_rst_n`` falls,
-``sp_ready`` and ``vp_valid`` fall after the second rising edge of ``core_clk`` that follows,
-so transfers on those two edges complete and none completes after them.
+from an MVV input to either of them within a cycle. ``vp_ready`` acts on MVV's output register
+in the cycle in which it is high. The ME may hold ``sp_valid`` high while ``sp_ready`` is low.
+When ``core_rst_n`` falls, ``sp_ready`` and ``vp_valid`` fall after the second rising edge of
+``core_clk`` that follows, so transfers on those two edges complete and none completes after
+them.
 
 Top level
 ---------

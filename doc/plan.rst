@@ -68,10 +68,10 @@ complement. All arithmetic is integer and truncating. The reference model
 Periodicity
 ~~~~~~~~~~~
 
-The network works on t(i) = S(i) >> 4, 12 bits. For a lattice offset (dy, dx) it sums
-|t(r, c) - t(r - dy, c - dx)| over every pair inside the surface, and divides by the pair
-count (8 - dy)(16 - |dx|), rounding down, which gives a 12-bit mean. The parameter
-``N_OFFSETS`` (8 to 16) takes the first entries of this table.
+The network works on t(i) = S(i) >> 4, 12 bits. For a lattice offset (dy, dx) it sums the
+absolute difference of t(r, c) and t(r - dy, c - dx) over every pair inside the surface, and
+divides by the pair count (8 - dy)(16 - \|dx\|), rounding down, which gives a 12-bit mean. The
+parameter ``N_OFFSETS`` (8 to 16) takes the first entries of this table.
 
 .. list-table::
    :header-rows: 1
@@ -118,8 +118,8 @@ Minima
 ~~~~~~
 
 The global minimum G sits at index g (the lower index on a tie). The ring minimum R is the
-smallest SAD at a Chebyshev distance of 2 or more from g, that is with |r - r_g| >= 2 or
-|c - c_g| >= 2. L counts the positions whose SAD is strictly below that of each of their up to
+smallest SAD at a Chebyshev distance of 2 or more from g, that is with \|r - r_g\| >= 2 or
+\|c - c_g\| >= 2. L counts the positions whose SAD is strictly below that of each of their up to
 eight neighbours inside the surface (three at a corner, five on an edge).
 
 Resolver
