@@ -58,15 +58,16 @@ First review
        fabric can capture 0010.
      - medium
      - Error events are levels that the fabric acknowledges. The fabric keeps the vector
-       total itself, adding the differences of the synchronized Gray count only while core
-       ready is high.
+       total itself, adding the differences of the synchronized Gray count up to the sample
+       in which it first reads core ready low.
      - ``core_reset``, ``fab_reset``
    * - R6
      - Software writes PER_THRESH while an APPLY waits for the drain, and the core captures
        the value while it changes.
      - medium
-     - APPLY copies the set into a transfer register without reset, which changes only while
-       the handshake is idle. The core captures it only while it sees the request.
+     - The set crosses in a transfer register without reset, which is loaded only when a
+       handshake starts and holds while it runs. The core captures it only while it sees the
+       request.
      - ``apply``, ``fab_reset``
    * - R7
      - Header bit 63 was used nowhere, so at a scene cut a periodic surface took the stale
@@ -144,15 +145,15 @@ Second review
    * - S4
      - After a core reset the fabric's "current set" could be a half-written live set.
      - medium
-     - The fabric sends the transfer register if an APPLY has happened since its last reset,
-       and otherwise loads the reset values into it first.
+     - The core's own request sends the applied set, which every APPLY loads from the live
+       registers and a fabric reset returns to the reset values.
      - ``core_reset``
    * - S5
      - A core reset alone made VECTOR_COUNT jump to zero once core ready rose again.
      - medium
      - The 32-bit total is kept in the fabric domain, which adds the differences of
-       successive Gray samples, restarts its base after either reset and adds nothing while
-       core ready is low.
+       successive Gray samples, restarts its base after either reset and adds nothing after
+       the sample in which it first reads core ready low.
      - ``core_reset``
    * - S6
      - GEOMETRY had two minimum widths, and WIDTH 4 breaks the above-right prediction once the
@@ -193,8 +194,8 @@ Later changes
        counter's clock gate in the south-west, behind a hold delay cell on the port net.
      - high
      - The output queue registers the transfer beside the vector pins, and the counter steps
-       from that flag one cycle later. Core ready falls and the counter clears one edge later
-       each, so the fabric still takes every step before a core reset.
+       from that flag one cycle later. Core ready and the counter's clear are timed so that
+       the fabric still takes that step before a core reset (row L17).
      - bench ``core_reset`` and ``workload``, run13 sign-off
    * - L4
      - ``u_minima``'s ``ring_id`` register and its clock gate reach no output, since the
@@ -307,3 +308,54 @@ Later changes
        power straps follow from the new outline by query, and ``check_floorplan.py`` holds
        the start to 46% +-0.5.
      - ``check_floorplan.py`` (45.90% at the floorplan), run24
+   * - L17
+     - Vectors leave on consecutive edges and ``core_rst_n`` falls between two of them. The
+       transfer on the second edge after the pin stepped the Gray count on the third, and core
+       ready fell on the fourth. With no ``fab_clk`` edge between those two, the fabric's first
+       sample showed the step and ready low together and added nothing, so VECTOR_COUNT ended
+       one or two below the vectors that the ME took.
+     - medium
+     - The fabric also adds the step of the sample in which it first reads core ready low. Core
+       ready falls on the fifth edge after the pin, two core cycles after the last step, and the
+       Gray count clears 12 core cycles after the reset is released, more than the crossing
+       bound plus two ``fab_clk`` periods after the ready fall.
+     - bench test of this repair, sign-off of its layout
+   * - L18
+     - ``core_rst_n`` falls, and software, having read APPLY_BUSY = 0, writes APPLY a few ns
+       later. The fabric had already started the core's own set request, so the APPLY met a
+       busy handshake and was dropped, APPLY_BUSY rose and fell as if it had been taken, and
+       the core left reset with the older set.
+     - high
+     - Every APPLY loads the applied set and is kept pending until a handshake is free. The
+       core's own request sends the applied set, APPLY_BUSY reads 0 during it, and a pending
+       APPLY follows in a second handshake.
+     - bench test of this repair, sign-off of its layout
+   * - L19
+     - WIDTH 24 is lowered to 21 by an APPLY while column 18 of block row 3 waits as the
+       pending even column. Block (20, 3), taken before the core saw the request, pushed its
+       decision in cycle 28, the core took the new set in cycle 29, and the held block stepped
+       under the new WIDTH as the last column. Its word was written with column 21 empty, and
+       block (21, 3) lost its above prediction.
+     - medium
+     - The last-column test is made when the decision is pushed, with the set of the block's
+       own surface, and held with the block. The other units read the set only while their
+       surface is in flight.
+     - bench test of this repair, sign-off of its layout
+   * - L20
+     - An AHB-Lite write of PER_THRESH, or a read of ID, with its address phase on the first
+       or second ``fab_clk`` edge after ``ahb_hresetn`` rises. The fabric was still in reset
+       on those edges and dropped the address phase, yet drove ``ahb_hreadyout`` high and
+       OKAY, so the write was lost and ID read 0.
+     - high
+     - An address phase on those two edges is held with ``ahb_hreadyout`` low until the fabric
+       has left reset, at most two wait states, and is then carried out as usual.
+     - bench test of this repair, sign-off of its layout
+   * - L21
+     - A write, address or enable path into any of the six macros. The constraints derated
+       the macros by 10% with ``-cell_delay``, which OpenSTA applies to arcs only, so the
+       library's 50 ps setup and hold were checked as 50 ps and not 55 ps, 5 ps less margin
+       than the plan's SRAM budget, and sign-off never checked the derated value.
+     - medium
+     - The constraints also derate the macros' timing checks by 10% (``-cell_check``), in
+       both modes, at every corner and in the hand-off SDC.
+     - sign-off timing of this repair's layout
