@@ -10,10 +10,12 @@ specified in the MVV interface. Figures were measured on the final database of r
 Changes from release 1.2
 ------------------------
 
-Release 1.3 holds the same design as release 1.2 on a smaller outline, sized from release
-1.2's netlist (see the MVV floorplan plan, section Floorplan). Function, ports, the ME's pin
-order, modes, clocks, port budgets and the scan chains' make-up are unchanged. What the ME and
-the top level place against has moved:
+Release 1.3 holds the design of release 1.2 on a smaller outline, sized from release 1.2's
+netlist (see the MVV floorplan plan, section Floorplan), with a repair at the resets and
+crossings. Function, ports, the ME's pin order, modes, clocks, port budgets and the scan chains'
+make-up are unchanged. An integrator sees the repair around a reset of one domain (MVV
+interface, sections Where requests meet and Reset of one domain alone). What the ME and the top
+level place against has moved:
 
 .. list-table::
    :header-rows: 1
@@ -135,9 +137,11 @@ Handshake
 Both ports follow the usual valid/ready rule (MVV interface, section Ports). A transfer happens
 on every rising edge of ``core_clk`` at which valid and ready are both high. ``sp_ready`` and
 ``vp_valid`` come from registers, gated only by the synchronized core reset, so no path runs
-from an MVV input to either of them within a cycle. ``vp_ready`` acts on MVV's output register in the cycle in which it is
-high. The ME may hold ``sp_valid`` high while ``sp_ready`` is low. During a core reset
-``sp_ready`` and ``vp_valid`` are low from its first cycle, so no transfer completes.
+from an MVV input to either of them within a cycle. ``vp_ready`` acts on MVV's output register
+in the cycle in which it is high. The ME may hold ``sp_valid`` high while ``sp_ready`` is low.
+When ``core_rst_n`` falls, ``sp_ready`` and ``vp_valid`` fall after the second rising edge of
+``core_clk`` that follows, so transfers on those two edges complete and none completes after
+them.
 
 Top level
 ---------
@@ -180,10 +184,12 @@ Resets
 
 ``core_rst_n`` and ``ahb_hresetn`` are active low and may be asserted and released at any time.
 Each is synchronized inside, so the chip needs no synchronizer for them, and it leaves their
-arcs in the timing models untimed (``set_false_path -from``), because inside MVV their paths
-are held only to the crossing bound. Either domain may be
-reset alone (MVV interface, section Reset of one domain alone). With ``test_mode`` high the
-synchronizers are bypassed and the pins drive the reset nets directly.
+arcs in the timing models untimed (``set_false_path -from``), because inside MVV their paths are
+held only to the crossing bound. Either domain may be reset alone (MVV interface, section Reset
+of one domain alone). An AHB-Lite access may start on the first ``fab_clk`` edge after
+``ahb_hresetn`` rises, and it then gets up to two wait states (MVV interface, section Where
+requests meet). With ``test_mode`` high the synchronizers are bypassed and the pins drive the
+reset nets directly.
 
 Supply straps
 ~~~~~~~~~~~~~

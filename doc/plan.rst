@@ -68,10 +68,10 @@ complement. All arithmetic is integer and truncating. The reference model
 Periodicity
 ~~~~~~~~~~~
 
-The network works on t(i) = S(i) >> 4, 12 bits. For a lattice offset (dy, dx) it sums
-|t(r, c) - t(r - dy, c - dx)| over every pair inside the surface, and divides by the pair
-count (8 - dy)(16 - |dx|), rounding down, which gives a 12-bit mean. The parameter
-``N_OFFSETS`` (8 to 16) takes the first entries of this table.
+The network works on t(i) = S(i) >> 4, 12 bits. For a lattice offset (dy, dx) it sums the
+absolute difference of t(r, c) and t(r - dy, c - dx) over every pair inside the surface, and
+divides by the pair count (8 - dy)(16 - \|dx\|), rounding down, which gives a 12-bit mean. The
+parameter ``N_OFFSETS`` (8 to 16) takes the first entries of this table.
 
 .. list-table::
    :header-rows: 1
@@ -118,8 +118,8 @@ Minima
 ~~~~~~
 
 The global minimum G sits at index g (the lower index on a tie). The ring minimum R is the
-smallest SAD at a Chebyshev distance of 2 or more from g, that is with |r - r_g| >= 2 or
-|c - c_g| >= 2. L counts the positions whose SAD is strictly below that of each of their up to
+smallest SAD at a Chebyshev distance of 2 or more from g, that is with \|r - r_g\| >= 2 or
+\|c - c_g\| >= 2. L counts the positions whose SAD is strictly below that of each of their up to
 eight neighbours inside the surface (three at a corner, five on an edge).
 
 Resolver
@@ -306,13 +306,15 @@ even column in bits 31:0 and the odd one in bits 63:32. Above and above-right ar
 in one cycle. An entry holds the vector in bits 21:0 and the block row y in bits 31:22. An
 empty entry is all ones, whose row field (1023) never equals y - 1.
 
-A word is written when its odd column is decided, when the row's last column (x = WIDTH - 1)
-is decided, or when the next decided block of its direction lies in another word or row. A
-column that was never decided is written as an empty entry. A word is never written before
-both of its columns of the current row are settled, so a read never sees the current row.
-When a read and a write meet on one macro, the read goes first and the write waits a cycle.
-After a core reset all four macros are cleared in 256 cycles, and ``sp_ready`` stays low until
-that is done.
+A word is written when its odd column is decided, when the row's last column (x = WIDTH - 1) is
+decided, or when the next decided block of its direction lies in another word or row. The
+last-column test uses the WIDTH with which the block's own surface was processed, taken when the
+decision is pushed, because the core can take a new set before the block's word is written. A
+column not decided since its word was last written is written as an empty entry. A word is never
+written before both of its columns of the current row are settled, so a read never sees the
+current row. When a read and a write meet on one macro, the read goes first and the write waits
+a cycle. After a core reset all four macros are cleared in 256 cycles, and ``sp_ready`` stays
+low until that is done.
 
 For example, with WIDTH 8 and one direction at full rate, block (x, y) starts 64 cycles after
 block (x, y - 1). The latest decision whose word it reads is that of block (x + 2, y - 1),
@@ -320,17 +322,32 @@ which started 48 cycles earlier and pushed its vector in its own cycle 28. That 
 written by cycle 32 of that block, 16 cycles before block (x, y) starts and 25 cycles before
 its line-buffer read in cycle 9.
 
+In general a word written at a decision reaches its macro 23 to 25 cycles after the second-pass
+grant of the deciding surface, and a read comes two cycles after the grant of its own surface,
+with one second pass at a time. Counting only the surfaces that return a vector, a read
+therefore sees every word written at the decision of a surface three or more places before its
+own. It never sees one written at the decision of the surface just before it, and sees one
+written at the decision of the surface two places before only when its own grant comes late
+enough. The reference model makes every write visible to the next surface, so outside this rule
+the model and the RTL may differ. Full block rows in raster order with WIDTH 8 or more never
+come that close, as the example shows.
+
 Control and crossings
 ---------------------
 
 The AHB-Lite registers live in the ``fab_clk`` domain (MVV interface, section Registers).
-APPLY copies the register set into a transfer register that has no reset and changes only
-while the handshake is idle, and a four-phase handshake moves it to the core. A pending request
-stops the next row 0 from being accepted, never a row inside a surface, and the core takes the
-set once the surfaces in flight have drained. After its own reset the core asks for a set and
-does not accept a surface until it has one. The fabric then sends its transfer register if an
-APPLY has happened since its own last reset, and otherwise loads the reset values into it
-first.
+APPLY copies the register set into the applied set, a fabric register that a fabric reset
+returns to the reset values. A four-phase handshake moves the set to the core through a
+transfer register, which has no reset, is loaded from the applied set when a handshake starts
+and holds while it runs. A pending request stops the next row 0 from being accepted, never a
+row inside a surface, and the core takes the set once the surfaces in flight have drained.
+
+The core's set-valid flag clears in its reset. The fabric sees that two ``fab_clk`` edges later
+and starts the core's own request at once, while the core is still in reset. The core takes the
+set once its reset has ended, and the line buffer clear runs beside it. An APPLY that arrives
+during this request is kept pending and starts a second handshake once the first has completed,
+so the core ends with the last set applied. APPLY_BUSY covers only a pending APPLY and a
+handshake that an APPLY started.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -360,15 +377,23 @@ first.
      - core, fab
      - reset synchronizer
 
-Error events are levels that the fabric acknowledges, so a reset of either side leaves no
-false edge. The fabric keeps the 32-bit vector total itself. It adds the modulo-256
-difference of successive synchronized Gray samples, restarts its base after either reset, and
-adds nothing while core ready is low. The Gray counter steps one core cycle after each
-transfer on the vector port, from a flag that the output queue registers beside the vector
-pins, so that ``vp_ready`` never reaches the counter across the die. The last step can then
-land on the first edge of a core reset. Core ready falls one edge later, and the counter
-clears one edge after that, so the fabric takes every step and never takes the cleared count
-as one.
+Error events are levels that the fabric acknowledges, so a reset of either side leaves no false
+edge. The fabric keeps the 32-bit vector total itself. While it is counting, it adds the
+modulo-256 difference of successive synchronized Gray samples, up to and including the sample in
+which it first reads core ready low, and that sample stops the counting. The first sample after
+a fabric reset, and the first with core ready high again, only set the base. The Gray counter
+steps one core cycle after each transfer on the vector port, from a flag that the output queue
+registers beside the vector pins, so that ``vp_ready`` never reaches the counter across the die.
+
+The constraints hold every path into a synchronizer to the crossing bound of 889 ps. A core
+reset closes the vector port after the second ``core_clk`` edge after ``core_rst_n`` falls, so
+the last count step can come on the third edge. The core ready level that crosses to the fabric
+falls on the fifth edge, two core cycles (1.78 ns) after that step, which is more than the
+crossing bound on either path. The fabric therefore reads the last step together with the ready
+fall or before it, and adds it. The Gray counter clears 12 core cycles after the core reset is
+released. That is more than the crossing bound plus two ``fab_clk`` periods with their
+uncertainty (4.06 ns) after the ready fall, by which time the fabric has taken ready low even
+after a metastable first sample, so it never takes the cleared count as a step.
 
 Test
 ----
