@@ -248,6 +248,17 @@ corner. Overflow is the global route's total. Area is the synthesized standard-c
      - 68,679 synthesized
      - 15,378
 
+   * - ``run25``
+     - 3e49fd0 (release 1.3 candidate, repairs at the resets and crossings)
+     - release run to the routed database; ECO stopped in its route
+     - +7.5 (flow); setup met at every corner in sign-off of the flow's database
+     - 0
+     - -4.1 sign-off, 6,811 hold buffers before the ECO
+     - 0
+     - passed (sign-off); 1 open net, clock slew at TT over on 13 pins
+     - 69,882 synthesized
+     - 15,524
+
 Records
 -------
 
@@ -298,3 +309,7 @@ Records
   ``scripts/measure_release.py``, as ``measure_run16.txt`` for release 1.1.
 * ``run23_signoff.txt``, ``run23_own_checks.txt``, ``run23_record.txt``,
   ``run23_release.txt``: excerpts of the release run's outputs.
+* ``run25.rst``: the repairs at the resets and crossings and the SRAM check derate, the release
+  run of release 1.3 to the routed database, its ECO stopped in the route, and the sign-off of
+  the flow's database with its four misses; ``run25_signoff.txt`` and
+  ``run25_own_checks.txt`` hold excerpts.

@@ -10,16 +10,22 @@ built with OpenROAD-flow-scripts and our own hooks.
 
 ![Final layout of run23, cells coloured by unit: the surface banks SB0 and SB1 at the south edge, the line buffers LB0 to LB3 south-east](runs/final_run23.png)
 
-**Release 1.3 candidate (run24, commit 595d465): not signed off.** The outline is sized
-again from release 1.2's netlist: core 236.736 x 147.960 um, die 36,708 um2, starting
-utilization 45.90% (was 43.0%). One `make signoff` from a fresh clone passed 27 sign-off
-groups and every own check, and missed setup at SS by 1.77 ps (2 endpoints in the
-resolver's cost compare) and hold at FF by 1.18 ps (3 endpoints, a scan input from
-`u_linebuf`); `record` failed on the outline, which moved by design, and on power (65.24 mW
-against 63.03 mW at TT). The ECO now repairs setup before hold (`flow/eco.tcl`), which read
-+10.54 ps on run24's database in the flow's extraction but has not been run through routing
-and sign-off. Release 1.2 below is the last signed-off release; its outline is the one of the
-previous limits (runs/run24.rst).
+**Release 1.3 candidate (run25, commit 3e49fd0, bench of 90c0cf8): not signed off.** Release
+1.3 holds release 1.2's design on an outline sized again from its netlist (core 236.736 x
+147.960 um, die 36,708 um2, starting utilization 46.34%), with four repairs at the resets and
+crossings (the vector count across a core reset, an APPLY that meets the core's own set
+request, the line buffer's last column across a new set, and AHB accesses on the two
+`fab_clk` edges after the fabric reset) and the SRAMs' 10% derate now applied to their setup
+and hold checks too (doc/design_review.rst L17 to L21). The bench has a test for each repair
+that fails on the old RTL. run25 built it from a fresh clone with `make signoff`, but its ECO
+stage was stopped before its route could finish, so only the flow's own routed database was
+signed off (`signoff run -D variant=base`). That sign-off passed setup in both modes at every
+corner, the bench and gate-level bench with the new tests, equivalence, crossings and power,
+and failed on four items: hold at FF by 4.07 ps (5 endpoints, which the ECO's repair
+covers), one open net at a surface bank's write-data pin that the router left without
+reporting it (`lvs`, `routing`, `parasitics`), and clock slew at TT on 13 register clock
+pins of one leaf net (68.5 ps against 60 ps). Our own checks passed on that database. The
+earlier candidate, run24, is replaced (runs/run24.rst, runs/run25.rst).
 
 **Release 1.2: SIGNOFF PASS (`signoff run --release`, 29 checks).** Release 1.2 is commit 74cd693. Its release run, run23
 (runs/run23.rst), built the block from a fresh clone with one `make signoff`: every stage to
@@ -76,7 +82,9 @@ gate-level bench failed on a trial's netlists (L15). The outline is fixed at run
 
 ## Targets and results
 
-Figures are sign-off's (`signoff run`) unless a row names our own script. Timing is in
+The table gives release 1.2's figures, the last signed-off release. The figures of the release
+1.3 candidate's flow database are in runs/run25.rst. Figures are sign-off's (`signoff run`)
+unless a row names our own script. Timing is in
 `func` mode at the slow corner unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
@@ -130,9 +138,20 @@ Figures are sign-off's (`signoff run`) unless a row names our own script. Timing
     of `u_ingest` are set near the mean arrival that the input budgets count from; the one
     trial that aimed them ahead of it failed (runs/run22.rst).
   * starting utilization: 43.0% in release 1.2; the outline sized again from its netlist
-    starts at 45.90% (run24, `check_floorplan.py`, now held to 46% +-0.5), so the row left
-    `signoff/pending`. Release 1.3 is not yet signed off on it (run24 missed setup by 1.77 ps
-    and hold by 1.18 ps in sign-off).
+    starts at 46.34% with the repaired RTL (run25, `check_floorplan.py`, held to 46% +-0.5),
+    so the row left `signoff/pending`.
+* Release 1.3 is not signed off. The misses of run25's flow database stand in
+  `signoff/pending` with their figures: hold at FF (-4.07 ps, 5 endpoints), one open net
+  (`u_ingest/net6642`, bank 0's `wd_in[220]` on M4, whose guide the router had but did not
+  route, with 0 violations reported), and clock slew at TT (68.5 ps on
+  `u_ingest/out_bank` registers of a leaf net that the tree step moved, spanning 67 um).
+  The ECO stage, whose repair had covered the hold endpoints (42 buffers), was not run to
+  its end, and the hand-off views, `make check-views`, `--record` and `--release` were not
+  run on release 1.3. The next run needs a fix of the leaf move for the slew and a check of
+  the open after the ECO's new route (runs/run25.rst).
+* Hold buffers: the tree step and global route of run25 inserted 6,811 (run24 5,581), over
+  release 1.2's 5,958; the SRAM check derate adds 5 ps of hold at every macro input. Not
+  yet split by class.
 * The gate-level bench runs only in sign-off, which needs a routed database, and CI runs the
   bench on the RTL in Verilator alone. A bit read beyond a vector passed there and failed in
   gate-level simulation (doc/design_review.rst L15). Trials that change the RTL now run
@@ -154,7 +173,7 @@ Figures are sign-off's (`signoff run`) unless a row names our own script. Timing
   (`u_ingest` `rb_valid` high in reset) can give one spurious ring result after reset, which
   the next real pass overwrites before any decision uses it. No test can catch it.
 * The SRAM views are typical only. Every timing figure through a macro rests on the 10% derate
-  in the constraints, and power and IR drop include the macros only as Liberty and the
+  in the constraints, on its arcs and on its setup and hold checks, and power and IR drop include the macros only as Liberty and the
   estimates in the limits state them. The hand-off models carry the same estimate.
 * Static IR drop is fed from the M9 supply pins as ideal sources, since the specification
   gives no bump map. The chip's bumps will add their own drop.
@@ -191,7 +210,8 @@ and insertion at each corner, the input-port report, scan shift simulation, four
 simulation). `make check-views` reads every view back. The flow stages are `make synth
 floorplan place cts route finish eco`. The first six keep their databases in
 `build/flow/results/asap7/mvv/base`, and the ECO stage (`flow/eco.tcl`: slew, output port
-buffers and hold at a 2 ps margin, then a new route if it changed anything) in `.../eco`.
+buffers, setup at a 10 ps margin by sizing and threshold swaps, hold at a 5 ps margin, then a
+new route if it changed anything) in `.../eco`.
 Each stage is rebuilt when the content of its inputs changes. `FINAL_VARIANT=base` signs off
 and hands over the flow's own database instead of the ECO's. `make eco-swap`
 (`flow/eco_swap.tcl`, threshold swaps on the routed database) is not part of the flow.
