@@ -319,7 +319,7 @@ Later changes
        ready falls on the fifth edge after the pin, two core cycles after the last step, and the
        Gray count clears 12 core cycles after the reset is released, more than the crossing
        bound plus two ``fab_clk`` periods after the ready fall.
-     - bench test of this repair, sign-off of its layout
+     - bench ``core_reset`` (``reset_between_transfers``), run25
    * - L18
      - ``core_rst_n`` falls, and software, having read APPLY_BUSY = 0, writes APPLY a few ns
        later. The fabric had already started the core's own set request, so the APPLY met a
@@ -329,7 +329,7 @@ Later changes
      - Every APPLY loads the applied set and is kept pending until a handshake is free. The
        core's own request sends the applied set, APPLY_BUSY reads 0 during it, and a pending
        APPLY follows in a second handshake.
-     - bench test of this repair, sign-off of its layout
+     - bench ``apply`` (``apply_after_core_reset``), run25
    * - L19
      - WIDTH 24 is lowered to 21 by an APPLY while column 18 of block row 3 waits as the
        pending even column. Block (20, 3), taken before the core saw the request, pushed its
@@ -340,7 +340,7 @@ Later changes
      - The last-column test is made when the decision is pushed, with the set of the block's
        own surface, and held with the block. The other units read the set only while their
        surface is in flight.
-     - bench test of this repair, sign-off of its layout
+     - bench ``geometry`` (``last_column_across_apply``), run25
    * - L20
      - An AHB-Lite write of PER_THRESH, or a read of ID, with its address phase on the first
        or second ``fab_clk`` edge after ``ahb_hresetn`` rises. The fabric was still in reset
@@ -349,7 +349,7 @@ Later changes
      - high
      - An address phase on those two edges is held with ``ahb_hreadyout`` low until the fabric
        has left reset, at most two wait states, and is then carried out as usual.
-     - bench test of this repair, sign-off of its layout
+     - bench ``fab_reset`` (``access_after_fab_reset``), run25
    * - L21
      - A write, address or enable path into any of the six macros. The constraints derated
        the macros by 10% with ``-cell_delay``, which OpenSTA applies to arcs only, so the
@@ -358,4 +358,4 @@ Later changes
      - medium
      - The constraints also derate the macros' timing checks by 10% (``-cell_check``), in
        both modes, at every corner and in the hand-off SDC.
-     - sign-off timing of this repair's layout
+     - sign-off ``slack``, run25
