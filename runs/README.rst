@@ -313,3 +313,5 @@ Records
   run of release 1.3 to the routed database, its ECO stopped in the route, and the sign-off of
   the flow's database with its four misses; ``run25_signoff.txt`` and
   ``run25_own_checks.txt`` hold excerpts.
+* ``measure_run25.txt``: run25's routed flow database (before the ECO) measured by
+  ``scripts/measure_release.py`` with the power of its sign-off.

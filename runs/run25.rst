@@ -85,9 +85,14 @@ On the flow's global route ``scripts/congestion.py`` read overflow 0, horizontal
 vertical 0.16% of GCells above 90% (run24 4.33% and 0.23%).
 
 The 6,811 hold buffers of the tree step and global route are 1,230 more than run24 inserted
-in all. The SRAM check derate adds 5 ps of hold to each of the macros' input pins, which is
-where hold repair buffers most (fakeram pins need about five buffers each), but the count
-was not split by class in this run.
+in all. ``scripts/measure_release.py`` on the flow's database (``runs/measure_run25.txt``,
+with sign-off's power) counts 5,982 named hold buffers: 1,220 in ``u_cdc`` against 713 in
+release 1.2 (``runs/measure_run23.txt``), and 1,783 on ``fab_clk`` to ``fab_clk`` paths
+against 1,213. None feeds a macro input, so the SRAM check derate is not the cause. The new
+``fab_clk`` register-to-register paths in ``u_cdc`` are the 64 bits from the applied-set
+register of the APPLY repair to the transfer register, and the fabric clock carries 60 ps of
+hold uncertainty, so we take them to be most of the rise. The paths were not traced one by
+one.
 
 Sign-off of the flow's database
 -------------------------------
@@ -181,8 +186,7 @@ Own checks
      - 520,690 um
 
 Not run on this run: the ECO stage to its end, the hand-off views and ``make check-views``,
-``signoff run --record`` and ``--release``, and ``scripts/measure_release.py`` (so the hold
-buffers are not split by class). Release 1.3 is not signed off.
+``signoff run --record`` and ``--release``. Release 1.3 is not signed off.
 
 Next
 ----

@@ -150,8 +150,10 @@ unless a row names our own script. Timing is in
   run on release 1.3. The next run needs a fix of the leaf move for the slew and a check of
   the open after the ECO's new route (runs/run25.rst).
 * Hold buffers: the tree step and global route of run25 inserted 6,811 (run24 5,581), over
-  release 1.2's 5,958; the SRAM check derate adds 5 ps of hold at every macro input. Not
-  yet split by class.
+  release 1.2's 5,958. Most of the rise is in `u_cdc` (1,220 named hold buffers against
+  713, runs/measure_run25.txt). The new `fab_clk` paths there are the 64 bits from the
+  APPLY repair's applied-set register to the transfer register, under the fabric clock's
+  60 ps hold uncertainty; they were not traced one by one.
 * The gate-level bench runs only in sign-off, which needs a routed database, and CI runs the
   bench on the RTL in Verilator alone. A bit read beyond a vector passed there and failed in
   gate-level simulation (doc/design_review.rst L15). Trials that change the RTL now run
