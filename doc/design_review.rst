@@ -244,9 +244,12 @@ Later changes
        registers at its H-tree leaf point, 35 to 49 um from them, and their clock slew signed
        off at up to 68.2 ps at TT against 60 ps (run14).
      - medium
-     - A leaf buffer whose registers read over 72 ps on the tree step's slow-corner estimate
-       moves to the middle of them (``flow/cts_leaves.tcl``).
-     - runs/run16.rst, run16 sign-off (clocks)
+     - A leaf buffer whose registers read over 72 ps on the tree step's slow-corner estimate,
+       or whose registers' middle lies more than 40 um from it, moves to the middle of them
+       (``flow/cts_leaves.tcl``). The distance test came after run25, where a leaf buffer
+       56 um from 13 ``out_bank`` registers, its net routed on M3, signed off at 68.5 ps
+       with an estimate under the limit.
+     - runs/run16.rst, run16 sign-off (clocks); runs/run26.rst, run26 sign-off (clocks)
    * - L11
      - The resolver was 32,424 synthesized cells against an estimate of 11,000 (run02), with
        3,374 registers. Every lane formed a full 8 x 12 LAMBDA product each cycle, and the SAD

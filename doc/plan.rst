@@ -553,9 +553,11 @@ after it ``flow/cts_ports.tcl`` takes any group of port registers that lies more
 from the mean to a node of the free-running tree whose arrival fits. A gated group moves by
 its clock gate's clock pin, and a free-running register by its own clock pin. Before the arrival
 balance, ``flow/cts_leaves.tcl`` moves a leaf buffer to the middle of its registers when any
-of them reads above 72 ps of clock slew on the tree step's slow-corner estimate, so that the
-long wire lies ahead of the buffer and every register sees a sharp edge (60 ps at TT in
-sign-off; design review L10). Each SRAM clock gate is placed at its macro's clock pin and
+of them reads above 72 ps of clock slew on the tree step's slow-corner estimate, or when the
+middle of its registers lies more than 40 um from it, since the router may lay such a leaf
+net on the lower metals, where the estimate is optimistic. The long wire then lies ahead of
+the buffer and every register sees a sharp edge (60 ps at TT in sign-off; design review
+L10). Each SRAM clock gate is placed at its macro's clock pin and
 drives it through a buffer of its own. The arrival balance leaves the macros out, so they clock
 50 to 120 ps ahead of the mean register arrival (run19), which suits their read paths and
 needs no hold delay on their inputs.

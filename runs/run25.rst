@@ -133,12 +133,15 @@ The three misses have different causes:
   banks. Its global route guide covers M4 from x = 114.0 to 127.1 um at the pins' row, but
   the detailed route joins only bank 1's pin, and the router counted 0 violations. Whether
   the ECO's new route, from the same guides, connects it is not known.
-* Clock slew at TT. The tree step's leaf move (``flow/cts_leaves.tcl``) placed
-  ``clkbuf_3_1__f_core_clk_regs`` at (69.1, 23.5) um, with loads from y = 3 to 70 um, among
-  them the ``u_ingest/out_bank`` registers near the south edge. The move judges the
+* Clock slew at TT. The tree step's leaf move (``flow/cts_leaves.tcl``) judges the
   estimate against 72 ps and read 62.3 ps at the worst register, while sign-off reads
   68.5 ps at TT on the routed wires. The ECO does not touch clock nets, so this needs a
-  change of the move.
+  change of the move. (Corrected in run26: this record first named
+  ``clkbuf_3_1__f_core_clk_regs``, which the move had placed at (69.1, 23.5) um and which
+  drives only 3 of the 16 ``out_bank`` registers. The 13 that miss are on
+  ``clknet_3_3__leaf_core_clk_regs``, whose buffer the move left at (103.1, 56.3) um, 56 um
+  from the middle of its registers; the router laid 51 um of that net on M3
+  (runs/run26.rst).)
 
 Own checks
 ----------
@@ -192,7 +195,7 @@ Next
 ----
 
 The next release run needs the leaf move to hold the ``out_bank`` registers' clock slew at
-TT (the leaf's loads span 67 um), a look at the open net after the ECO's new route, and a
+TT, a look at the open net after the ECO's new route, and a
 whole run with the ECO to its end. On this machine that took about twice run24's time: 125
 minutes of detailed routing, so the ECO's route of every net would have taken as long
 again.
