@@ -259,6 +259,17 @@ corner. Overflow is the global route's total. Area is the synthesized standard-c
      - 69,882 synthesized
      - 15,524
 
+   * - ``run26``
+     - 77ed353 (release 1.3 candidate, leaf move by distance, ECO routes only touched nets)
+     - release run to the routed database; ECO route not ended in the session
+     - +12.1 sign-off of the flow's database; setup met at every corner
+     - 0
+     - -9.0 sign-off (2 endpoints), 6,472 hold buffers before the ECO
+     - 0
+     - passed (sign-off): no open, clock slew at TT 44.8 ps
+     - 69,882 synthesized
+     - 15,524
+
 Records
 -------
 
@@ -315,3 +326,7 @@ Records
   ``run25_own_checks.txt`` hold excerpts.
 * ``measure_run25.txt``: run25's routed flow database (before the ECO) measured by
   ``scripts/measure_release.py`` with the power of its sign-off.
+* ``run26.rst``: the causes of run25's clock slew miss (a leaf net routed on M3, by distance)
+  and of its ECO's whole-die route, the leaf move by distance and the ECO's own extraction,
+  the release run of release 1.3 and the sign-off of its flow database;
+  ``run26_signoff_base.txt`` and ``run26_own_checks.txt`` hold excerpts.

@@ -10,22 +10,26 @@ built with OpenROAD-flow-scripts and our own hooks.
 
 ![Final layout of run23, cells coloured by unit: the surface banks SB0 and SB1 at the south edge, the line buffers LB0 to LB3 south-east](runs/final_run23.png)
 
-**Release 1.3 candidate (run25, commit 3e49fd0, bench of 90c0cf8): not signed off.** Release
-1.3 holds release 1.2's design on an outline sized again from its netlist (core 236.736 x
-147.960 um, die 36,708 um2, starting utilization 46.34%), with four repairs at the resets and
-crossings (the vector count across a core reset, an APPLY that meets the core's own set
-request, the line buffer's last column across a new set, and AHB accesses on the two
-`fab_clk` edges after the fabric reset) and the SRAMs' 10% derate now applied to their setup
-and hold checks too (doc/design_review.rst L17 to L21). The bench has a test for each repair
-that fails on the old RTL. run25 built it from a fresh clone with `make signoff`, but its ECO
-stage was stopped before its route could finish, so only the flow's own routed database was
-signed off (`signoff run -D variant=base`). That sign-off passed setup in both modes at every
-corner, the bench and gate-level bench with the new tests, equivalence, crossings and power,
-and failed on four items: hold at FF by 4.07 ps (5 endpoints, which the ECO's repair
-covers), one open net at a surface bank's write-data pin that the router left without
-reporting it (`lvs`, `routing`, `parasitics`), and clock slew at TT on 13 register clock
-pins of one leaf net (68.5 ps against 60 ps). Our own checks passed on that database. The
-earlier candidate, run24, is replaced (runs/run24.rst, runs/run25.rst).
+**Release 1.3 candidate (run26, commit 77ed353): not signed off.** Release 1.3 holds release
+1.2's design on an outline sized again from its netlist (core 236.736 x 147.960 um, die
+36,708 um2, starting utilization 46.34%), with four repairs at the resets and crossings (the
+vector count across a core reset, an APPLY that meets the core's own set request, the line
+buffer's last column across a new set, and AHB accesses on the two `fab_clk` edges after the
+fabric reset) and the SRAMs' 10% derate now applied to their setup and hold checks too
+(doc/design_review.rst L17 to L21). The bench has a test for each repair that fails on the
+old RTL. run26 built it from a fresh clone with `make signoff`, with the tree step's leaf
+move now also taking leaf buffers that stand far from their registers and the ECO stage
+routing only the nets that it touches (runs/run26.rst). Its ECO stage repaired hold on the routed database (20 hold
+buffers) but its route of the touched nets did not end inside the session, so no ECO
+database was signed off. The flow's own routed
+database was signed off with `signoff run -D variant=base`: setup passed in both modes at
+every corner (+12.1 ps at SS), clock slew at TT passed (44.8 ps against 60 ps; run25 68.5
+ps), routing, LVS and parasitics passed with no open net, and the bench, gate-level bench,
+equivalence, crossings, DRC, IR drop and power (64.96 mW at TT) passed. It failed hold at FF
+by 8.99 ps on 2 scan-input endpoints, which the ECO stage exists to repair, and `record`,
+whose outline, area, power, wire and excepted endpoints moved from release 1.2's figures.
+The hand-off views, `make check-views`, `--record` and `--release` were not run on release
+1.3. Earlier candidates, run24 and run25, are replaced (runs/run24.rst, runs/run25.rst).
 
 **Release 1.2: SIGNOFF PASS (`signoff run --release`, 29 checks).** Release 1.2 is commit 74cd693. Its release run, run23
 (runs/run23.rst), built the block from a fresh clone with one `make signoff`: every stage to
@@ -140,20 +144,17 @@ unless a row names our own script. Timing is in
   * starting utilization: 43.0% in release 1.2; the outline sized again from its netlist
     starts at 46.34% with the repaired RTL (run25, `check_floorplan.py`, held to 46% +-0.5),
     so the row left `signoff/pending`.
-* Release 1.3 is not signed off. The misses of run25's flow database stand in
-  `signoff/pending` with their figures: hold at FF (-4.07 ps, 5 endpoints), one open net
-  (`u_ingest/net6642`, bank 0's `wd_in[220]` on M4, whose guide the router had but did not
-  route, with 0 violations reported), and clock slew at TT (68.5 ps on
-  `u_ingest/out_bank` registers of a leaf net that the tree step moved, spanning 67 um).
-  The ECO stage, whose repair had covered the hold endpoints (42 buffers), was not run to
-  its end, and the hand-off views, `make check-views`, `--record` and `--release` were not
-  run on release 1.3. The next run needs a fix of the leaf move for the slew and a check of
-  the open after the ECO's new route (runs/run25.rst).
-* Hold buffers: the tree step and global route of run25 inserted 6,811 (run24 5,581), over
-  release 1.2's 5,958. Most of the rise is in `u_cdc` (1,220 named hold buffers against
-  713, runs/measure_run25.txt). The new `fab_clk` paths there are the 64 bits from the
-  APPLY repair's applied-set register to the transfer register, under the fabric clock's
-  60 ps hold uncertainty; they were not traced one by one.
+* Release 1.3 is not signed off. On run26's flow database sign-off misses only hold at FF
+  (-8.99 ps on 2 endpoints, `u_ingest/row_data[157]` to the SI pin of
+  `u_minima/group_id[1]`), in `signoff/pending` with `record`. The ECO stage's repair (20 hold buffers for the 24
+endpoints under its 5 ps margin, 40 touched nets) needs its route to end and a sign-off of
+the ECO database. The hand-off
+  views, `make check-views`, `--record` and `--release` were not run on release 1.3.
+* Hold buffers: the tree step and global route inserted 6,472 in run26 and 6,811 in run25,
+  over release 1.2's 5,958. In run25 most of the rise was in `u_cdc` (1,220 named hold
+  buffers against 713, runs/measure_run25.txt), where the APPLY repair's applied-set
+  register loads the transfer register on `fab_clk`, under the fabric clock's 60 ps hold
+  uncertainty; those paths were not traced one by one.
 * The gate-level bench runs only in sign-off, which needs a routed database, and CI runs the
   bench on the RTL in Verilator alone. A bit read beyond a vector passed there and failed in
   gate-level simulation (doc/design_review.rst L15). Trials that change the RTL now run
@@ -163,10 +164,10 @@ unless a row names our own script. Timing is in
   step's estimate the line-buffer macros' clocks arrive 55 to 63 ps before the register mean
   at the fast corner and 84 to 102 ps at the slow one (run23); hold repair covers their
   inputs, and sign-off's timing through the macros rests on their typical-only views.
-* The ECO stage routes every signal net again whenever it touches one (run23: 8 hold
-  buffers, 82 minutes of detailed routing). Routing only the touched nets was tried on
-  run10's database and stopped at 886,669 violations and 36 GB in the router's first
-  iteration (runs/run12.rst).
+* The ECO stage routes only the nets that it touched, but the router still works through
+  the whole die in each iteration: on run25's database its first iteration took as long as a
+  whole route's (runs/run26.rst). A repair of the flow's last hold misses therefore costs
+  about an hour of routing on this machine.
 * The block's worst hold slack is +2.9 ps at FF. Hold inside a block has been seen 4 to 6 ps
   worse in flat timing at a top than in the block alone (`signoff help closing`, section
   asap7 at 20,000 cells and more), so a chip that times MVV flat should expect misses of a few ps that the block's own
@@ -213,10 +214,18 @@ simulation). `make check-views` reads every view back. The flow stages are `make
 floorplan place cts route finish eco`. The first six keep their databases in
 `build/flow/results/asap7/mvv/base`, and the ECO stage (`flow/eco.tcl`: slew, output port
 buffers, setup at a 10 ps margin by sizing and threshold swaps, hold at a 5 ps margin, then a
-new route if it changed anything) in `.../eco`.
+new route of the nets it touched; the extraction that it times with runs in an OpenROAD
+session of its own) in `.../eco`. Up to commit a211773 the ECO stage extracted in the session
+that it edits in, which rewrites that session's wires, and so it routed every signal net
+again whenever it touched one.
 Each stage is rebuilt when the content of its inputs changes. `FINAL_VARIANT=base` signs off
-and hands over the flow's own database instead of the ECO's. `make eco-swap`
-(`flow/eco_swap.tcl`, threshold swaps on the routed database) is not part of the flow.
+and hands over the flow's own database instead of the ECO's.
+
+Two scripts stay in the tree outside the flow, the build and CI, since no release layout needs
+them: `make eco-swap` (`flow/eco_swap.tcl`, threshold swaps on the ECO's routed database for
+setup; it ran last in run12, on run10's flow database, and runs as committed at ea542db), and
+`scripts/balance_grt_trial.tcl` (the tree's arrival balance repeated on global-route
+parasitics, runs/run15.rst) runs at 8da8b31.
 
 Our own timing aids: `scripts/slack_dump.tcl` and `scripts/correlate.py` compare the flow's
 slack with sign-off's endpoint by endpoint, and `scripts/port_paths.tcl` lists every input
