@@ -1,32 +1,15 @@
 # Routed-database ECO: slew, output port buffers, last hold misses
 
 source $::env(SCRIPTS_DIR)/load.tcl
-
-# Extracted parasitics, from a session of its own. extract_parasitics
-# rewrites the wires of the session that runs it without the router's
-# patches (the GDS of run10's threshold swap lacked short wire ends), so the
-# ECO's own session keeps the routed wires as read and can route only the
-# nets that it changes.
-set extract_script $::env(OBJECTS_DIR)/6_0_eco_extract.tcl
-set extract_file [open $extract_script w]
-puts $extract_file {source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco.odb 6_0_eco.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/6_0_eco.spef}
-close $extract_file
-file delete -force $::env(OBJECTS_DIR)/6_0_eco.spef
-exec [info nameofexecutable] -no_init -exit $extract_script >@ stdout 2>@ stderr
-if {![file exists $::env(OBJECTS_DIR)/6_0_eco.spef]} {
-  utl::error FLW 936 "mvv eco: the extraction session wrote no SPEF"
-}
-
 load_design 6_0_eco.odb 6_0_eco.sdc
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# The parasitics for each corner, and then the constraints, whose port
-# budgets count from the mean clock arrival with these parasitics
+# Extracted parasitics, read for each corner, and then the constraints, whose
+# port budgets count from the mean clock arrival with these parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/6_0_eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_eco.spef
 }
@@ -38,13 +21,6 @@ report_worst_slack -max
 report_tns
 
 # Cells and nets as routed
-
-# The threshold twins (LVT and SLVT) of a cell share its footprint and pins
-proc mvv_vt_base {name} {
-  if {[regexp {^(.*)_ASAP7_75t_(SL|L)$} $name -> base]} { return $base }
-  return ""
-}
-
 proc mvv_cell_state {block} {
   set state [dict create]
   foreach inst [$block getInsts] {
@@ -112,38 +88,23 @@ repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_pin_swap
 report_worst_slack -max
 
-# Hold at a 5 ps margin: after the ECO's route sign-off read a scan input at
-# FF at -1.18 ps that this extraction had read above the old 2 ps margin
-# (runs/run24.rst).
-set mvv_hold_margin 5
-
-# Hold buffers, with the port nets held (flow/hold_ports.tcl)
+# Hold, with the port nets held (flow/hold_ports.tcl). After the ECO's route
+# sign-off read a scan input at FF at -1.18 ps that this extraction had read
+# above the old 2 ps margin (runs/run24.rst), hence 5 ps.
 source $::env(MVV_FLOW_DIR)/hold_ports.tcl
 mvv_hold_port_nets 1
-repair_timing -hold -hold_margin $mvv_hold_margin -setup_margin 0
+repair_timing -hold -hold_margin 5 -setup_margin 0
 mvv_hold_port_nets 0
 
-# New and resized cells are legalized around the others, which stay put. A
-# threshold swap keeps footprint and pins: it is listed apart and moves no
-# cell and no wire.
+# New and resized cells are legalized around the others, which stay put
 set changed {}
-set vt_swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $cells_before $name]} {
-    lappend changed $inst
-    continue
-  }
-  set before [lindex [dict get $cells_before $name] 0]
-  if {$before eq $master} continue
-  if {[mvv_vt_base $before] ne "" && [mvv_vt_base $before] eq [mvv_vt_base $master]} {
-    lappend vt_swaps $name $master
-  } else {
+  if {![dict exists $cells_before $name] ||
+      [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   }
 }
-utl::info FLW 945 "mvv eco: [expr {[llength $vt_swaps] / 2}] threshold swaps"
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -176,10 +137,7 @@ proc mvv_touched_nets {block cells_before nets_before} {
           break
         }
         set before [dict get $cells_before [$inst getName]]
-        set master [[$inst getMaster] getName]
-        set swap_only [expr {[mvv_vt_base [lindex $before 0]] ne "" &&
-                             [mvv_vt_base [lindex $before 0]] eq [mvv_vt_base $master]}]
-        if {([lindex $before 0] ne $master && !$swap_only) ||
+        if {[lindex $before 0] ne [[$inst getMaster] getName] ||
             [lindex $before 1] ne [$inst getLocation] || [lindex $before 2] ne [$inst getOrient]} {
           set moved 1
           break
@@ -194,20 +152,23 @@ proc mvv_touched_nets {block cells_before nets_before} {
 set touched [mvv_touched_nets $block $cells_before $nets_before]
 utl::info FLW 932 "mvv eco: [llength $touched] nets touched"
 
-# The touched nets lose their wires and are routed again from the new
-# guides; every other net keeps its routed wires. (Up to run25 every signal
-# net was routed again, since the extraction in the same session had
-# rewritten the wires: removing only the touched nets' wires then left the
-# router facing 886,669 violations on run10's database, runs/run12.rst.)
-set rerouted 0
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+# With any net touched, every signal net is routed again from the new
+# guides. Removing only the touched nets' wires was tried on run10's
+# database: the router then took every net as unrouted on top of its old
+# wires, and its first iteration stood at 886,669 violations and 36 GB at
+# 30%, so that run was stopped (runs/run12.rst).
+if {[llength $touched] > 0} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
   }
+  utl::info FLW 934 "mvv eco: wires of $rerouted nets removed"
 }
-utl::info FLW 934 "mvv eco: wires of $rerouted touched nets removed"
 global_route -end_incremental
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
 
@@ -221,13 +182,11 @@ if {[llength $touched] > 0} {
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 } else {
   # With no net touched we write the ECO's input again, as read from disk,
-  # with the threshold swaps
+  # not this session's database. extract_parasitics has rewritten this
+  # session's wires without the router's patches, and the GDS then lacks
+  # short wire ends, as the threshold swap's did on run10.
   set routed [odb::dbDatabase_create]
   odb::read_db $routed $::env(RESULTS_DIR)/6_0_eco.odb
-  set routed_block [[$routed getChip] getBlock]
-  foreach {name master} $vt_swaps {
-    [$routed_block findInst $name] swapMaster [$routed findMaster $master]
-  }
   odb::write_db $routed $::env(RESULTS_DIR)/6_1_fill.odb
-  utl::info FLW 935 "mvv eco: no net touched, 6_1_fill.odb written from 6_0_eco.odb as read from disk with [expr {[llength $vt_swaps] / 2}] threshold swaps"
+  utl::info FLW 935 "mvv eco: no net touched, 6_1_fill.odb written from 6_0_eco.odb as read from disk"
 }

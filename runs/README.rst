@@ -260,8 +260,8 @@ corner. Overflow is the global route's total. Area is the synthesized standard-c
      - 15,524
 
    * - ``run26``
-     - 77ed353 (release 1.3 candidate, leaf move by distance, ECO routes only touched nets)
-     - release run to the routed database; ECO route not ended in the session
+     - 77ed353 (release 1.3 candidate, leaf move by distance, ECO routing only touched nets)
+     - release run to the routed database; ECO route of the touched nets not converging, not ended
      - +12.1 sign-off of the flow's database; setup met at every corner
      - 0
      - -9.0 sign-off (2 endpoints), 6,472 hold buffers before the ECO

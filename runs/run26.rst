@@ -4,8 +4,9 @@ run26: the leaf move by distance and the ECO's own extraction, release 1.3
 This run repeats run25 (the RTL with the four repairs at the resets and crossings, and the
 SRAM check derate) with two changes of the flow that answer run25's misses: the tree step's
 leaf move also takes a leaf buffer that stands far from its registers, and the ECO stage
-extracts in a session of its own and routes only the nets that it touched. It replaces run25
-as the release run of release 1.3.
+extracts in a session of its own and routes only the nets that it touched (taken back after
+this run, since that route was not converging). It replaces run25 as the release run of
+release 1.3.
 
 Causes found on run25's database
 --------------------------------
@@ -54,7 +55,8 @@ keeps the routed wires as read (77ed353). Tried on run25's ECO input: the same r
 hold buffers, one threshold swap) touched 164 nets, and the router's first iteration ended
 at 914 violations against 12,537 for run25's whole route, in about the same time (it walks
 the whole die in each iteration); the trial was stopped in the second iteration to free the
-machine for this run. A hold repair by threshold swaps alone was tried as well and dropped:
+machine for this run. In this run the same ECO did not converge (below), and the stage is
+back to its route of every net. A hold repair by threshold swaps alone was tried as well and dropped:
 run25's hold paths held two SLVT cells in all, and after the two swaps the ECO session read
 a worst setup slack of -1,641 ps, which was not traced.
 
@@ -94,10 +96,11 @@ checksum).
      - 0 violations, 521,661 um of wire, 31.4 GB peak; the flow's final report read setup
        +12.07 ps at SS and hold -9.45 ps at FF (``u_minima/group_id[1]`` SI)
    * - ECO
-     - 9 min to the route; route not ended
+     - 9 min to the route; route not converging
      - setup met at its 10 ps margin with no change, 24 endpoints under the 5 ps hold
        margin, 20 hold buffers, 40 nets touched; the router walked the whole die in each
-       iteration (first iteration 38 min, ending at 996 violations) and had not ended when
+       iteration and stood at 996 violations after the first (38 min) and 941 after the
+       second (34 min), against 12,909 and 2,082 for the whole route; it had not ended when
        the session ended
 
 Sign-off of the flow's database
@@ -182,11 +185,17 @@ Not run on this run: the ECO stage to its end, the hand-off views and ``make che
 Next
 ----
 
-The flow's database misses only hold at FF, on 2 endpoints by 9 ps, and the repair for
-that is in place. What remains is the ECO stage's route to its end (about an hour on this
-machine, since the router walks the whole die in every iteration even for 40 nets), then the
+The ECO's route of only the touched nets kept about 950 violations that the router did not
+clear, so a route of 40 nets was no shorter than a whole route and was not converging. Which
+rule those violations break was not read (the router writes its report at its end). The
+ECO stage is therefore back to its route of every signal net (``flow/eco.tcl`` as at
+a211773, which converged in run23); the version that was tried stays at 77ed353.
+
+The flow's database misses only hold at FF, on 2 endpoints by 9 ps, and the ECO's repair
+for that is known. What remains is the ECO stage with its whole route (about two hours on
+this machine, as run25's flow route took), then the
 sign-off inside ``make signoff`` (48 minutes here), the hand-off views with ``make
 check-views``, ``signoff run --record`` and ``--release``. On this machine the flow took 3
-hours 30 minutes to its final report, so the whole chain from an empty build, about 7
-hours, does not fit in one working session. The hour of the ECO's route is the part that a
-flow database closed for hold at FF would save.
+hours 30 minutes to its final report, so the whole chain from an empty build, about 8
+hours, does not fit in one working session. The ECO's route is the part that a flow
+database closed for hold at FF would save.

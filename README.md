@@ -18,10 +18,10 @@ buffer's last column across a new set, and AHB accesses on the two `fab_clk` edg
 fabric reset) and the SRAMs' 10% derate now applied to their setup and hold checks too
 (doc/design_review.rst L17 to L21). The bench has a test for each repair that fails on the
 old RTL. run26 built it from a fresh clone with `make signoff`, with the tree step's leaf
-move now also taking leaf buffers that stand far from their registers and the ECO stage
-routing only the nets that it touches (runs/run26.rst). Its ECO stage repaired hold on the routed database (20 hold
-buffers) but its route of the touched nets did not end inside the session, so no ECO
-database was signed off. The flow's own routed
+move now also taking leaf buffers that stand far from their registers (runs/run26.rst). Its
+ECO stage repaired hold on the routed database (20 hold buffers), but its route of only the
+touched nets was not converging and did not end inside the session, so no ECO database was
+signed off. The flow's own routed
 database was signed off with `signoff run -D variant=base`: setup passed in both modes at
 every corner (+12.1 ps at SS), clock slew at TT passed (44.8 ps against 60 ps; run25 68.5
 ps), routing, LVS and parasitics passed with no open net, and the bench, gate-level bench,
@@ -164,10 +164,11 @@ the ECO database. The hand-off
   step's estimate the line-buffer macros' clocks arrive 55 to 63 ps before the register mean
   at the fast corner and 84 to 102 ps at the slow one (run23); hold repair covers their
   inputs, and sign-off's timing through the macros rests on their typical-only views.
-* The ECO stage routes only the nets that it touched, but the router still works through
-  the whole die in each iteration: on run25's database its first iteration took as long as a
-  whole route's (runs/run26.rst). A repair of the flow's last hold misses therefore costs
-  about an hour of routing on this machine.
+* The ECO stage routes every signal net again whenever it touches one (run23: 8 hold
+  buffers, 82 minutes of detailed routing; about 2 hours on the machine of run25 and run26).
+  Routing only the touched nets failed twice: on run10's database with the extraction in the
+  same session (886,669 violations, runs/run12.rst), and in run26 with the extraction in a
+  session of its own (941 violations after the second iteration, runs/run26.rst).
 * The block's worst hold slack is +2.9 ps at FF. Hold inside a block has been seen 4 to 6 ps
   worse in flat timing at a top than in the block alone (`signoff help closing`, section
   asap7 at 20,000 cells and more), so a chip that times MVV flat should expect misses of a few ps that the block's own
@@ -214,10 +215,11 @@ simulation). `make check-views` reads every view back. The flow stages are `make
 floorplan place cts route finish eco`. The first six keep their databases in
 `build/flow/results/asap7/mvv/base`, and the ECO stage (`flow/eco.tcl`: slew, output port
 buffers, setup at a 10 ps margin by sizing and threshold swaps, hold at a 5 ps margin, then a
-new route of the nets it touched; the extraction that it times with runs in an OpenROAD
-session of its own) in `.../eco`. Up to commit a211773 the ECO stage extracted in the session
-that it edits in, which rewrites that session's wires, and so it routed every signal net
-again whenever it touched one.
+new route if it changed anything) in `.../eco`. Its extraction rewrites the wires of its own
+session, so the new route takes every signal net. A version that extracts in a session of its
+own and routes only the touched nets (commit 77ed353) was not converging in run26: the router
+stood at 996 violations after its first iteration and 941 after its second, walking the whole
+die each time, so the stage is as at a211773 again (runs/run26.rst).
 Each stage is rebuilt when the content of its inputs changes. `FINAL_VARIANT=base` signs off
 and hands over the flow's own database instead of the ECO's.
 
