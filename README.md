@@ -166,9 +166,10 @@ the ECO database. The hand-off
   inputs, and sign-off's timing through the macros rests on their typical-only views.
 * The ECO stage routes every signal net again whenever it touches one (run23: 8 hold
   buffers, 82 minutes of detailed routing; about 2 hours on the machine of run25 and run26).
-  Routing only the touched nets failed twice: on run10's database with the extraction in the
-  same session (886,669 violations, runs/run12.rst), and in run26 with the extraction in a
-  session of its own (941 violations after the second iteration, runs/run26.rst).
+  Routing only the touched nets has not worked: on run10's database with the extraction in
+  the same session the router stood at 886,669 violations (runs/run12.rst), and in run26,
+  with the extraction in a session of its own, at 941 after its second iteration, not
+  converging (runs/run26.rst).
 * The block's worst hold slack is +2.9 ps at FF. Hold inside a block has been seen 4 to 6 ps
   worse in flat timing at a top than in the block alone (`signoff help closing`, section
   asap7 at 20,000 cells and more), so a chip that times MVV flat should expect misses of a few ps that the block's own
