@@ -362,3 +362,14 @@ Later changes
      - The constraints also derate the macros' timing checks by 10% (``-cell_check``), in
        both modes, at every corner and in the hand-off SDC.
      - sign-off ``slack``, run25
+   * - L22
+     - An ``ahb_hresetn`` pulse that only one ``fab_clk`` edge samples, with a write of
+       PER_THRESH or a read of ID on the first edge after the release. The synchronized
+       reset rose only after that edge, so the address phase was taken as a normal one, and
+       the reset then forced ``ahb_hreadyout`` high and OKAY in its data phase. The write was
+       lost and ID read 0.
+     - high
+     - An access whose data phase meets the rising synchronized reset is stalled with
+       ``ahb_hreadyout`` low, held through the reset like one on the first edge after a longer
+       reset, and then carried out as usual.
+     - bench ``fab_pulse``, run27

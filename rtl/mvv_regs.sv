@@ -68,6 +68,7 @@ module mvv_regs (
   logic        held_late_q;
   logic        held_write_q;
   logic        held_good_q;
+  logic        taken_q;
 
   logic        frame_error_q;
   logic        header_error_q;
@@ -83,12 +84,16 @@ module mvv_regs (
   // Address phase
   // A master may start a transfer on the first edge after ahb_hresetn rises, while fab_rst is
   // still high for two more edges. Such a transfer is held with wait states and carried out once
-  // fab_rst has fallen. The hold lapses after two edges, so a transfer started during the reset
-  // itself, where the master must drive IDLE, is not taken.
+  // fab_rst has fallen. After a pulse that only one edge samples, fab_rst rises only after that
+  // first edge, in the transfer's data phase: the transfer is then stalled and held in the same
+  // way. The hold lapses after two edges, so a transfer started during the reset itself, where
+  // the master must drive IDLE, is not taken.
   logic       transfer_taken;
   logic       access_mapped;
   logic       address_good;
   logic       held;
+  logic       stalled;
+  logic       keep_phase;
   logic       phase_taken;
   logic       phase_write;
   logic       access_error;
@@ -98,6 +103,8 @@ module mvv_regs (
   assign access_mapped = (ahb_haddr[11:6] == 6'd0) & (ahb_haddr[5:2] <= WORD_VECTOR_COUNT) & (ahb_haddr[1:0] == 2'd0);
   assign address_good = access_mapped & (ahb_hsize == 3'b010);
   assign held = held_q | held_late_q;
+  assign stalled = fab_rst & taken_q;
+  assign keep_phase = held | stalled;
   assign phase_taken = held | transfer_taken;
   assign phase_write = held ? held_write_q : ahb_hwrite;
   assign access_good = held ? held_good_q : (transfer_taken & address_good);
@@ -162,15 +169,15 @@ module mvv_regs (
 
   // Bus pipeline and response
   always_ff @(posedge bus_clk) begin
-    if (!held) begin
+    if (!keep_phase) begin
       word_q <= ahb_haddr[5:2];
     end
   end
 
   always_ff @(posedge bus_clk) begin
-    held_q <= fab_rst & transfer_taken & ~held;
+    held_q <= fab_rst & (transfer_taken | taken_q) & ~held;
     held_late_q <= fab_rst & held_q;
-    if (!held) begin
+    if (!keep_phase) begin
       held_write_q <= ahb_hwrite & transfer_taken;
       held_good_q <= transfer_taken & address_good;
     end
@@ -178,11 +185,13 @@ module mvv_regs (
 
   always_ff @(posedge bus_clk) begin
     if (fab_rst) begin
+      taken_q <= 1'b0;
       read_q <= 1'b0;
       write_q <= 1'b0;
       hreadyout_q <= 1'b1;
       hresp_q <= 1'b0;
     end else begin
+      taken_q <= phase_taken;
       read_q <= access_good & ~phase_write;
       write_q <= access_good & phase_write;
       hreadyout_q <= ~access_error;
@@ -248,7 +257,7 @@ module mvv_regs (
 
   // Outputs close at once on reset, before the flops have taken it
   assign ahb_hrdata = (read_q & ~fab_rst) ? read_value : 32'd0;
-  assign ahb_hreadyout = (hreadyout_q | fab_rst) & ~held;
+  assign ahb_hreadyout = (hreadyout_q | fab_rst) & ~held & ~stalled;
   assign ahb_hresp = hresp_q & ~fab_rst;
 
 endmodule
