@@ -326,11 +326,13 @@ In general a word written at a decision reaches its macro 23 to 25 cycles after 
 grant of the deciding surface, and a read comes two cycles after the grant of its own surface,
 with one second pass at a time. Counting only the surfaces that return a vector, a read
 therefore sees every word written at the decision of a surface three or more places before its
-own. It never sees one written at the decision of the surface just before it, and sees one
-written at the decision of the surface two places before only when its own grant comes late
-enough. The reference model makes every write visible to the next surface, so outside this rule
-the model and the RTL may differ. Full block rows in raster order with WIDTH 8 or more never
-come that close, as the example shows.
+own. A read sees a word when its own grant comes 24 or more cycles after the grant of the
+deciding surface, and misses it when the grant comes 21 or fewer cycles after, because the read
+goes first when the two meet. For the surfaces one or two places before its own, it therefore
+depends on when its grant comes, for example after a gap in the rows. The reference model makes
+every write visible to the next surface, so outside this rule the model and the RTL may differ.
+Full block rows in raster order with WIDTH 8 or more never come that close, as the example
+shows.
 
 Control and crossings
 ---------------------
