@@ -69,7 +69,8 @@
       "+test=apply",
       "+test=regs",
       "+test=frame",
-      "+test=toggle"
+      "+test=toggle",
+      "+test=fab_pulse"
     ]
   },
   "spec": "doc/plan.rst",
