@@ -49,6 +49,33 @@ proc mvv_net_state {block} {
   return $state
 }
 
+# Nets whose pins changed, moved or were resized
+proc mvv_touched_nets {block cells_before nets_before} {
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set moved [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [mvv_net_pins $net]}]
+    if {!$moved} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $cells_before [$inst getName]]} {
+          set moved 1
+          break
+        }
+        set before [dict get $cells_before [$inst getName]]
+        if {[lindex $before 0] ne [[$inst getMaster] getName] ||
+            [lindex $before 1] ne [$inst getLocation] || [lindex $before 2] ne [$inst getOrient]} {
+          set moved 1
+          break
+        }
+      }
+    }
+    if {$moved} { lappend touched $net }
+  }
+  return $touched
+}
+
 remove_fillers
 set cells_before [mvv_cell_state $block]
 set nets_before [mvv_net_state $block]
@@ -81,10 +108,21 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 931 "mvv eco: $name now driven by [$buffer getName], $loads loads stay on [$net getName]"
 }
 
-# Setup on the routed wires, by sizing and threshold swaps only. The flow's
-# extraction has read the worst endpoint up to 22 ps better than sign-off
-# (runs/run12.rst, Correlation), hence the 10 ps margin.
-repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning \
+# Setup on the routed wires, by sizing and threshold swaps only. With this
+# extraction and the constraints read after it, the flow read every endpoint
+# within 0.5 ps of sign-off for setup and 1.6 ps for hold (runs/run12.rst,
+# Correlation). A repair is followed by a route of every net, which moves
+# every slack (after run24's, sign-off read hold more than 3 ps below this
+# session), so setup is repaired to 10 ps and hold to 5 ps. A database that
+# needs no repair keeps its wires, and its setup is judged at 2 ps.
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set reroute [expr {[llength [mvv_touched_nets $block $cells_before $nets_before]] > 0 ||
+                   $worst_setup < 2.0 || $worst_hold < 5.0}]
+set setup_margin [expr {$reroute ? 10 : 0}]
+utl::info FLW 936 [format "mvv eco: worst setup %.2f ps, worst hold %.2f ps, setup margin %d ps" \
+  $worst_setup $worst_hold $setup_margin]
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_pin_swap
 report_worst_slack -max
 
@@ -121,33 +159,6 @@ foreach inst $locked {
 }
 check_placement -verbose
 utl::info FLW 933 "mvv eco: [llength $changed] cells added or resized"
-
-# Nets whose pins changed, moved or were resized
-proc mvv_touched_nets {block cells_before nets_before} {
-  set touched {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    set moved [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [mvv_net_pins $net]}]
-    if {!$moved} {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![dict exists $cells_before [$inst getName]]} {
-          set moved 1
-          break
-        }
-        set before [dict get $cells_before [$inst getName]]
-        if {[lindex $before 0] ne [[$inst getMaster] getName] ||
-            [lindex $before 1] ne [$inst getLocation] || [lindex $before 2] ne [$inst getOrient]} {
-          set moved 1
-          break
-        }
-      }
-    }
-    if {$moved} { lappend touched $net }
-  }
-  return $touched
-}
 
 set touched [mvv_touched_nets $block $cells_before $nets_before]
 utl::info FLW 932 "mvv eco: [llength $touched] nets touched"
