@@ -270,6 +270,17 @@ corner. Overflow is the global route's total. Area is the synthesized standard-c
      - 69,882 synthesized
      - 15,524
 
+   * - ``run27``
+     - cfb159f (release 1.3 candidate, short fabric reset repair, scaled estimate at global route)
+     - release run to the routed database; ECO not ended
+     - -22.8 flow report of the flow's database, 173 endpoints under the ECO's 10 ps margin
+     - -354.5
+     - +0.03 (ECO session), 6,956 hold buffers before the ECO
+     - 0
+     - 0 router violations; sign-off not run
+     - 67,657 synthesized
+     - 15,280
+
 Records
 -------
 
@@ -330,3 +341,6 @@ Records
   and of its ECO's whole-die route, the leaf move by distance and the ECO's own extraction,
   the release run of release 1.3 and the sign-off of its flow database;
   ``run26_signoff_base.txt`` and ``run26_own_checks.txt`` hold excerpts.
+* ``run27.rst``: the causes of run26's hold loss between global route and the routed
+  database, the fabric reset pulse repair, the release run of release 1.3 with the global
+  route estimate scaled to the routed wires, and its setup miss.

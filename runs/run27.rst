@@ -1,0 +1,136 @@
+run27: the short fabric reset repair, and the global-route estimate matched to the routed wires
+================================================================================================
+
+This run lays out release 1.3 again with one more RTL repair and three flow changes that
+answer run26's hold miss. The RTL repair holds an AHB-Lite access whose data phase meets the
+rising synchronized fabric reset, which an ``ahb_hresetn`` pulse seen by one ``fab_clk`` edge
+left to complete with OKAY and be lost (doc/design_review.rst L22, bench ``fab_pulse``). It
+replaces run26 as the release run of release 1.3.
+
+Causes found on run26's databases
+---------------------------------
+
+run26's flow repaired hold to 10 ps at global route, yet its routed database read -8.99 ps at
+FF on 2 endpoints and 24 endpoints under the ECO's 5 ps margin. Two OpenROAD sessions compared
+every endpoint at FF in ``func``: one on ``5_1_grt.odb`` with the stage's layer adjustments,
+``global_route`` without repair and ``estimate_parasitics -global_routing``, the other on
+``6_final.odb`` with its SPEF read for each corner, both with the constraints read after the
+parasitics. The routed session read the worst endpoint at -8.99 ps, as sign-off did.
+
+The global routes held 658,320 um of wire against 521,661 um routed, and the extracted wires
+held 0.78 of the estimated capacitance on the clock nets (0.67 on those with the tree's
+spacing rule). The ``core_clk`` latency at FF therefore read 21 to 22 ps longer at global
+route than routed, and a path lost hold where its launch branch or its data wire carried
+more of the overestimate than its capture branch. Of the 1,719 endpoints at 15 ps or less
+routed, 289 lost more than 8 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Endpoints
+     - Under 5 ps routed
+     - Mean loss
+   * - launch branch faster after routing than the capture branch
+     - 153
+     - 8
+     - -11.2 ps
+   * - data wire overestimated
+     - 84
+     - 1
+     - -13.2 ps
+   * - capture through a clock net routed slower than estimated
+     - 34
+     - 3
+     - -15.4 ps
+   * - port input, budget taken from the overestimated mean arrival
+     - 18
+     - 3
+     - -13.8 ps
+
+The third kind runs against the rest. A balance buffer of ``flow/cts_balance.tcl`` that
+drives a single tree buffer far away leaves a long clock net without the tree's spacing rule,
+and such nets, routed on M5 and M6 beside signal wires, came out heavier than estimated
+(0.70 to 1.28 of the estimated capacitance, up to +7.4 ps of wire delay). The worst endpoint,
+``u_minima/group_id[1]`` SI, is captured behind ``mvv_balance_54_net7730`` (128 um, wire delay
+23.0 ps estimated, 29.7 ps routed), and lost 29.9 ps in all.
+
+Changes
+-------
+
+* ``rtl/mvv_regs.sv`` (c2386a1): the short fabric reset repair above.
+* ``flow/fastroute.tcl`` (a6cdcf8): the global route stage scales the platform's layer values
+  on M2 to M7 by 0.80 for resistance and 0.78 for capacitance. Tried on run26's global routes,
+  the ``core_clk`` latency then read within 3.4 ps of the routed one, and 141 endpoints
+  instead of 288 lost more than 8 ps. The registers behind a single-load balance net of 80 um
+  or more into a leaf buffer get 30 ps more hold uncertainty while the stage repairs, taken
+  back in ``flow/grt_post.tcl``. A first-order estimate on run26 (each endpoint repaired to
+  10 ps keeps its measured change) gave 0 endpoints below 0 and 13 below 5 ps, against 2
+  and 24.
+* ``flow/eco.tcl`` (cfb159f): a routed database with no net touched by the slew repair, setup
+  of 2 ps or more and hold of 5 ps or more keeps its wires. The 10 ps setup margin stays for
+  a database that is repaired and routed again.
+
+Release run
+-----------
+
+One ``make signoff FLOW_THREADS=14 SIGNOFF_THREADS=8`` from a fresh clone of 1fb5916 started
+at 11:47 UTC on an empty build folder. The clone took a6cdcf8 (the global route hooks) during
+the tree step and cfb159f (the ECO stage) during detailed route, before either stage began,
+so that every stage ran at the inputs of cfb159f. Excerpts are in ``runs/run27_excerpts.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis and scan swap
+     - 6.4 min (Yosys)
+     - 67,657 cells, 15,280 um2 (run26: 69,882, 15,524)
+   * - Floorplan, placement
+     - 2.0 min, 21 min
+     - starting utilization 45.64% (run26: 46.34%); floorplan and scan check and
+       ``signoff --early`` passed
+   * - Tree
+     - 23 min
+     - 20 leaf buffers moved, 238 balance buffers, latest register 479.8 ps (run26: 456.9);
+       the step's repair left setup at -13.5 ps on the enable of ``u_ingest/edge_gate``
+       (run26: +1.11 ps), 6,722 hold buffers (6,042)
+   * - Global route
+     - 20 min
+     - on the scaled estimate: setup -15.26 ps before repair and +0.67 ps after it, 234 hold
+       buffers (run26: 430), 2 long balance nets given the extra hold margin; overflow 0,
+       GCells above 90% horizontal 4.19%, vertical 0.20% (``scripts/congestion.py``)
+   * - Detailed route
+     - 101 min (14 threads)
+     - 0 violations, 515,876 um of wire, 33.3 GB peak
+   * - Final report
+     - 8 min
+     - setup -22.76 ps at SS, TNS -354.5 ps; hold -4.43 ps at FF on ``vp_ready``, with the
+       constraints read before the parasitics
+   * - ECO, before its route
+     - 12 min
+     - read setup -22.76 ps and hold +0.03 ps; 1 slew repair; setup repaired to +10.30 ps
+       on 173 endpoints by 92 cells (79 threshold swaps, 13 sized up); 14 hold buffers for
+       the endpoints under 5 ps; every net then routed again
+
+The scaled estimate did what it was meant to do for hold: the routed database read +0.03 ps
+at FF in the ECO's session, against -8.99 ps for run26, and the ECO needed 14 hold buffers.
+For setup it was optimistic. The stage took +0.67 ps as met, and the routed database read
+-22.76 ps, so on that endpoint the estimate was at least 23.4 ps better than the routed
+wires, where run26's platform values had been about 12 ps worse. The netlist differs from
+run26's too (the tree step already ended 13.5 ps short), so the two runs do not separate the
+two causes exactly, but a stage that repairs setup must not estimate on the optimistic side.
+The scaling is taken out again (181e532); the hold margin behind long balance nets and the
+ECO's decision stay.
+
+Sign-off
+--------
+
+Only the checks that need no routed timing were run on the flow's database
+(``signoff run -D variant=base --only gatesim,equiv,crossings,structure,size -j 3``, while the
+ECO ran): all five passed. The gate-level bench passed 24 of 24 items, the bench's twelve runs
+on the synthesized and on the final netlist, ``fab_pulse`` among them; equivalence passed with
+``scan_en`` at 0, and crossings found every crossing with its listed scheme (67,651
+synthesized cells by sign-off's count). The whole sign-off needs the ECO's database.

@@ -10,26 +10,25 @@ built with OpenROAD-flow-scripts and our own hooks.
 
 ![Final layout of run23, cells coloured by unit: the surface banks SB0 and SB1 at the south edge, the line buffers LB0 to LB3 south-east](runs/final_run23.png)
 
-**Release 1.3 candidate (run26, commit 77ed353): not signed off.** Release 1.3 holds release
+**Release 1.3 candidate (run27, commit cfb159f): not signed off.** Release 1.3 holds release
 1.2's design on an outline sized again from its netlist (core 236.736 x 147.960 um, die
-36,708 um2, starting utilization 46.34%), with four repairs at the resets and crossings (the
-vector count across a core reset, an APPLY that meets the core's own set request, the line
-buffer's last column across a new set, and AHB accesses on the two `fab_clk` edges after the
-fabric reset) and the SRAMs' 10% derate now applied to their setup and hold checks too
-(doc/design_review.rst L17 to L21). The bench has a test for each repair that fails on the
-old RTL. run26 built it from a fresh clone with `make signoff`, with the tree step's leaf
-move now also taking leaf buffers that stand far from their registers (runs/run26.rst). Its
-ECO stage repaired hold on the routed database (20 hold buffers), but its route of only the
-touched nets was not converging and did not end inside the session, so no ECO database was
-signed off. The flow's own routed
-database was signed off with `signoff run -D variant=base`: setup passed in both modes at
-every corner (+12.1 ps at SS), clock slew at TT passed (44.8 ps against 60 ps; run25 68.5
-ps), routing, LVS and parasitics passed with no open net, and the bench, gate-level bench,
-equivalence, crossings, DRC, IR drop and power (64.96 mW at TT) passed. It failed hold at FF
-by 8.99 ps on 2 scan-input endpoints, which the ECO stage exists to repair, and `record`,
-whose outline, area, power, wire and excepted endpoints moved from release 1.2's figures.
-The hand-off views, `make check-views`, `--record` and `--release` were not run on release
-1.3. Earlier candidates, run24 and run25, are replaced (runs/run24.rst, runs/run25.rst).
+36,708 um2), with five repairs at the resets and crossings (the vector count across a core
+reset, an APPLY that meets the core's own set request, the line buffer's last column across a
+new set, AHB accesses on the two `fab_clk` edges after the fabric reset, and an AHB access
+after an `ahb_hresetn` pulse that one edge samples) and the SRAMs' 10% derate applied to their
+setup and hold checks too (doc/design_review.rst L17 to L22). The bench has a test for each
+repair that fails on the old RTL. run27 built it from a fresh clone with `make signoff`
+(runs/run27.rst), with the global route stage repairing on layer values scaled to run26's
+routed extraction. That estimate matched the clock latency that hold depends on, and the
+routed database read hold at FF at +0.03 ps in the ECO stage's session (run26: -8.99 ps), but
+it was optimistic on the worst setup paths: the stage left setup at +0.67 ps and the routed
+database read -22.76 ps at SS (flow report). The scaling has been taken out again (181e532).
+The ECO stage repaired setup to +10.30 ps in its session by 92 threshold swaps and sizings,
+inserted 14 hold buffers and routes every net again; its route did not end inside the session.
+Of sign-off, only the gate-level bench (24 of 24 items, with the new `fab_pulse` run),
+equivalence, crossings, structure and size were run on release 1.3's netlists, and passed.
+run26, the previous candidate, lacks the fifth repair (runs/run26.rst). The hand-off views,
+`make check-views`, `--record` and `--release` were not run on release 1.3.
 
 **Release 1.2: SIGNOFF PASS (`signoff run --release`, 29 checks).** Release 1.2 is commit 74cd693. Its release run, run23
 (runs/run23.rst), built the block from a fresh clone with one `make signoff`: every stage to
@@ -87,7 +86,7 @@ gate-level bench failed on a trial's netlists (L15). The outline is fixed at run
 ## Targets and results
 
 The table gives release 1.2's figures, the last signed-off release. The figures of the release
-1.3 candidate's flow database are in runs/run25.rst. Figures are sign-off's (`signoff run`)
+1.3 candidates are in runs/run26.rst and runs/run27.rst. Figures are sign-off's (`signoff run`)
 unless a row names our own script. Timing is in
 `func` mode at the slow corner unless a row says otherwise.
 
@@ -142,15 +141,22 @@ unless a row names our own script. Timing is in
     of `u_ingest` are set near the mean arrival that the input budgets count from; the one
     trial that aimed them ahead of it failed (runs/run22.rst).
   * starting utilization: 43.0% in release 1.2; the outline sized again from its netlist
-    starts at 46.34% with the repaired RTL (run25, `check_floorplan.py`, held to 46% +-0.5),
+    starts at 46.34% with the repaired RTL (run25) and at 45.64% with run27's netlist
+    (`check_floorplan.py`, held to 46% +-0.5),
     so the row left `signoff/pending`.
-* Release 1.3 is not signed off. On run26's flow database sign-off misses only hold at FF
-  (-8.99 ps on 2 endpoints, `u_ingest/row_data[157]` to the SI pin of
-  `u_minima/group_id[1]`), in `signoff/pending` with `record`. The ECO stage's repair (20 hold buffers for the 24
-endpoints under its 5 ps margin, 40 touched nets) needs its route to end and a sign-off of
-the ECO database. The hand-off
-  views, `make check-views`, `--record` and `--release` were not run on release 1.3.
-* Hold buffers: the tree step and global route inserted 6,472 in run26 and 6,811 in run25,
+* Release 1.3 is not signed off. run27's flow database misses setup at SS (-22.76 ps in the
+  flow report), and its ECO database, with setup repaired to +10.30 ps and 14 hold buffers
+  before its route of every net, was not finished or signed off inside the session; both
+  stand in `signoff/pending` with `record`. run26's flow database, without the fifth repair,
+  missed only hold at FF by 8.99 ps. The hand-off views, `make check-views`, `--record` and
+  `--release` were not run on release 1.3.
+* A global route stage whose estimate matches the routed clock latency (run27) left hold at
+  +0.03 ps after routing but setup 22.76 ps short, and the platform's estimate (run26) did
+  the opposite (setup +12.07 ps, hold -8.99 ps). A repair scheme that uses each estimate
+  where it errs on the safe side was not tried, so every release run so far has needed the
+  ECO's route of every net, which takes about as long as the flow's own detailed route (101
+  minutes at 14 threads in run27).
+* Hold buffers: the tree step and global route inserted 6,956 in run27, 6,472 in run26 and 6,811 in run25,
   over release 1.2's 5,958. In run25 most of the rise was in `u_cdc` (1,220 named hold
   buffers against 713, runs/measure_run25.txt), where the APPLY repair's applied-set
   register loads the transfer register on `fab_clk`, under the fabric clock's 60 ps hold
@@ -174,7 +180,7 @@ the ECO database. The hand-off
   worse in flat timing at a top than in the block alone (`signoff help closing`, section
   asap7 at 20,000 cells and more), so a chip that times MVV flat should expect misses of a few ps that the block's own
   sign-off does not show. Not measured here: no top exists.
-* One control mutant survives the bench (the bars pass, 30 of 30 and 19 of 20). Mutant 95
+* One control mutant survives the bench (the bars pass, 30 of 30 and 19 of 20). Mutant 98
   (`u_ingest` `rb_valid` high in reset) can give one spurious ring result after reset, which
   the next real pass overwrites before any decision uses it. No test can catch it.
 * The SRAM views are typical only. Every timing figure through a macro rests on the 10% derate
