@@ -16,7 +16,7 @@ crossings. Function, ports, the ME's pin order, modes, clocks, port budgets and 
 make-up are unchanged. An integrator sees the repair around a reset of one domain (MVV
 interface, sections Where requests meet and Reset of one domain alone). What the ME and the top
 level place against has moved. Release 1.3 is not yet signed off, so the positions below
-come from its layout runs (run25 and run26, on the same floorplan) and may still move with the
+come from its layout runs (run25 to run27, on the same floorplan) and may still move with the
 fixes that sign-off needs:
 
 .. list-table::
