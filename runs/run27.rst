@@ -134,3 +134,64 @@ ECO ran): all five passed. The gate-level bench passed 24 of 24 items, the bench
 on the synthesized and on the final netlist, ``fab_pulse`` among them; equivalence passed with
 ``scan_en`` at 0, and crossings found every crossing with its listed scheme (67,651
 synthesized cells by sign-off's count). The whole sign-off needs the ECO's database.
+
+Both estimates against the routed database
+------------------------------------------
+
+The same comparison on run27's databases, with the global route rebuilt from ``5_1_grt.odb``
+(649,460 um against 647,387 um in the stage) and timed on the platform's layer values, on the
+scaled ones and on values scaled by 0.90, against ``6_final.odb`` with its SPEF (which gave
+the final report's -22.76 ps and TNS -354.50 ps exactly). The constraints were read after each
+estimate, so the port budgets follow it; the 38 ps rule was left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Setup worst, endpoints below 0 / 5 ps
+     - Hold worst at FF, below 0 / 5 ps
+   * - platform values
+     - -39.59 ps, 288 / 366
+     - -2.20 ps, 3 / 35
+   * - scaled (0.80 R, 0.78 C)
+     - -0.89 ps, 2 / 11
+     - +4.82 ps, 0 / 1
+   * - scaled by 0.90
+     - -21.72 ps, 98 / 171
+     - +3.83 ps, 0 / 2
+   * - routed and extracted
+     - -22.76 ps, 61 / 108
+     - +0.03 ps, 0 / 14
+
+Over the worst 2,000 setup endpoints, the scaled estimate read a mean 8.3 ps better than the
+routed database (95th percentile 28.9 ps, at most 50.5 ps), and the platform's read 28.5 ps
+worse (at most 7.5 ps better). On the worst paths the scaled estimate had the clock right
+(launch and capture within 1.3 ps) and the data path 20 ps fast, 11 ps of it in wire and 9 ps
+in cells driving light loads. The data nets of 10 um and more carry it: routed they hold 0.168
+to 0.171 fF/um, of which the scaled values read 0.82 to 0.88 and the platform's 1.05 to 1.12.
+The 0.78 factor was fitted on clock nets, which really are lighter (0.145 to 0.159 fF/um).
+Fitted on the routed data nets layer by layer, capacitance and resistance against the
+platform's values are 0.65 and 0.66 on M2, 0.87 and 0.87 on M3, 0.95 and 0.88 on M4, and 1.01
+and 0.97 on M6. The ``group_cost_q`` paths, through placement buffers into 60 to 80 um nets on
+M6, were 45 to 48 ps optimistic. For hold, the largest remaining optimism lies below long
+delay-buffer clock nets that routed heavier than the scaled values (``u_minima/level1``, +9.1 ps
+on average over 128 endpoints, where ``delaynet_2_core_clk`` went from M6 at global route to
+74 um of M4).
+
+Next
+----
+
+The global route stage needs each repair on the estimate that errs on its safe side: setup on
+the platform's values, which read the worst paths too slow, and hold on the scaled ones, which
+read the clock latency right. A trial of that scheme on run27's ``5_1_grt.odb``, in one session
+and not routed, repaired setup on the platform's values to a 10 ps margin (462 endpoints; 54
+buffers, 258 cells resized, 200 of them threshold swaps) and then hold alone on the scaled
+values to 15 ps, with 20 ps more below delay-buffer clock nets over 60 um with at most three
+loads (1,435 endpoints, 1,623 hold buffers). Each endpoint keeping its measured change to the
+routed database, that predicts setup +13.8 ps and hold +5.5 ps at worst after routing, enough
+for the ECO to keep the routed database as it is. At a 10 ps hold margin the hold pass needs
+about 370 endpoints and leaves 12 under 5 ps. Neither was routed, and the extra hold buffers
+weigh against the aim of 2,000. The hook scripts of the trial were not put in the flow.
+
+The ECO stage on run27's database was still routing when this record was written; its result
+and a whole sign-off of its database are the next steps of release 1.3.
