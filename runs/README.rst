@@ -272,12 +272,12 @@ corner. Overflow is the global route's total. Area is the synthesized standard-c
 
    * - ``run27``
      - cfb159f (release 1.3 candidate, short fabric reset repair, scaled estimate at global route)
-     - release run to the routed database; ECO not ended
-     - -22.8 flow report of the flow's database, 173 endpoints under the ECO's 10 ps margin
+     - release run to the ECO's routed database; ``make views`` stopped for sign-off
+     - -22.8 flow report of the flow's database; +5.85 flow report of the ECO's database
      - -354.5
-     - +0.03 (ECO session), 6,956 hold buffers before the ECO
+     - +1.72 sign-off of the ECO's database (+5.85 setup); 6,956 hold buffers before the ECO, 14 in it
      - 0
-     - 0 router violations; sign-off not run
+     - passed (sign-off); 3 open nets at SB0's west pins
      - 67,657 synthesized
      - 15,280
 
@@ -343,4 +343,5 @@ Records
   ``run26_signoff_base.txt`` and ``run26_own_checks.txt`` hold excerpts.
 * ``run27.rst``: the causes of run26's hold loss between global route and the routed
   database, the fabric reset pulse repair, the release run of release 1.3 with the global
-  route estimate scaled to the routed wires, and its setup miss.
+  route estimate scaled to the routed wires, its setup miss, and the sign-off of its ECO
+  database (``run27_signoff_eco.txt``).

@@ -193,5 +193,39 @@ for the ECO to keep the routed database as it is. At a 10 ps hold margin the hol
 about 370 endpoints and leaves 12 under 5 ps. Neither was routed, and the extra hold buffers
 weigh against the aim of 2,000. The hook scripts of the trial were not put in the flow.
 
-The ECO stage on run27's database was still routing when this record was written; its result
-and a whole sign-off of its database are the next steps of release 1.3.
+ECO database
+------------
+
+The ECO stage's route of every net took 92 minutes at 14 threads (16:38 UTC, 0 violations,
+515,986 um, 34.9 GB peak), and its final report read setup +5.85 ps at SS with no failing
+endpoint (TNS 0). That report reads hold -2.71 ps at FF on ``vp_ready`` to ``u_outq/sent``,
+with the constraints read before the parasitics, the view that run12 found up to 16.7 ps
+pessimistic for hold; the ECO's own session reads them after. The ``make signoff`` of this run
+was stopped in ``make views`` to give the machine to a whole sign-off of the ECO database.
+
+``signoff run signoff/mvv.toml -j 15`` on the ECO database (16:52 to 17:18 UTC,
+``runs/run27_signoff_eco.txt``) passed 24 groups and ended SIGNOFF FAIL. Setup and hold
+passed in both modes at every corner: +5.85 ps at SS and +1.72 ps at FF at worst. Clocks,
+electrical, DRC, IR drop, power (63.92 mW at TT), the bench (16 of 16), the gate-level bench
+(24 of 24), coverage, mutants, equivalence and crossings passed. ``slack`` failed only
+because its two pending rows no longer fail (removed). ``routing``, ``lvs`` and
+``parasitics`` failed on 3 open nets:
+
+.. code-block:: text
+
+   fail opens: 3 of 76224 signal nets open: u_ingest/net7781
+     (u_ingest/bank[0].sram/macro/wd_in[171] on M4 at 114.502 29.916 um does not reach
+     u_ingest/place7782/Y), u_ingest/net8006 (wd_in[253] at 114.502 33.852 um), u_ingest/net7923
+     (wd_in[220] at 114.502 32.268 um)
+
+All three end on the west pin edge of surface bank SB0, where the router reported no
+violation. Why the router left them open was not read; run25's flow route had one open net
+of unknown cause as well. ``record`` stays open under its row (core and die area, excepted
+endpoints 1,254 against 1,096). ``make own-checks`` on the ECO database passed: ``core_clk``
+skew 57.1 ps and insertion 471.6 ps slow, ``fab_clk`` 19.6 and 199.6 ps, utilization 49.2%,
+SLVT 12.4%, worst input-port hold 9.5 ps at ``vp_ready``, scan shift and four-state reset
+PASS.
+
+Release 1.3 therefore needs the 3 nets routed on this database (an ECO route of those nets,
+or the whole route again), then the views, ``make check-views``, ``--record`` and
+``--release``.

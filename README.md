@@ -24,10 +24,12 @@ routed database read hold at FF at +0.03 ps in the ECO stage's session (run26: -
 it was optimistic on the worst setup paths: the stage left setup at +0.67 ps and the routed
 database read -22.76 ps at SS (flow report). The scaling has been taken out again (181e532).
 The ECO stage repaired setup to +10.30 ps in its session by 92 threshold swaps and sizings,
-inserted 14 hold buffers and routes every net again; its route did not end inside the session.
-Of sign-off, only the gate-level bench (24 of 24 items, with the new `fab_pulse` run),
-equivalence, crossings, structure and size were run on release 1.3's netlists, and passed.
-run26, the previous candidate, lacks the fifth repair (runs/run26.rst). The hand-off views,
+inserted 14 hold buffers and routed every net again (92 minutes, 0 router violations). The
+whole sign-off of the ECO database (`signoff run`, runs/run27_signoff_eco.txt) passed setup
+and hold in both modes at every corner (+5.85 ps at SS, +1.72 ps at FF), clocks, DRC, IR drop,
+power (63.92 mW at TT), the bench and gate-level bench (24 of 24 with the new `fab_pulse`
+run), equivalence and crossings, and failed `routing`, `lvs` and `parasitics` on 3 nets left
+open at the west pins of surface bank SB0, now in `signoff/pending` with `record`. run26, the previous candidate, lacks the fifth repair (runs/run26.rst). The hand-off views,
 `make check-views`, `--record` and `--release` were not run on release 1.3.
 
 **Release 1.2: SIGNOFF PASS (`signoff run --release`, 29 checks).** Release 1.2 is commit 74cd693. Its release run, run23
@@ -144,10 +146,9 @@ unless a row names our own script. Timing is in
     starts at 46.34% with the repaired RTL (run25) and at 45.64% with run27's netlist
     (`check_floorplan.py`, held to 46% +-0.5),
     so the row left `signoff/pending`.
-* Release 1.3 is not signed off. run27's flow database misses setup at SS (-22.76 ps in the
-  flow report), and its ECO database, with setup repaired to +10.30 ps and 14 hold buffers
-  before its route of every net, was not finished or signed off inside the session; both
-  stand in `signoff/pending` with `record`. run26's flow database, without the fifth repair,
+* Release 1.3 is not signed off. run27's ECO database fails sign-off only on 3 open nets at
+  surface bank SB0's west pins (`routing`, `lvs`, `parasitics`), whose cause was not read,
+  and on `record`. Its views, `make check-views`, `--record` and `--release` were not run. run26's flow database, without the fifth repair,
   missed only hold at FF by 8.99 ps. The hand-off views, `make check-views`, `--record` and
   `--release` were not run on release 1.3.
 * A global route stage whose estimate matches the routed clock latency (run27) left hold at
