@@ -22,6 +22,7 @@ CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_leaves.tcl 
 ROUTE_INPUTS = flow/fastroute.tcl flow/grt_post.tcl
 FINISH_INPUTS = flow/final_pre.tcl
 ECO_INPUTS = flow/eco.tcl flow/hold_ports.tcl
+RECONNECT_INPUTS = flow/reconnect.tcl flow/macro_pins.tcl
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/mvv/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/mvv/eco
 
@@ -29,11 +30,11 @@ ECO_LOGS = $(FLOW_WORK)/logs/asap7/mvv/eco
 # FINAL_VARIANT=base the flow's own
 FINAL_VARIANT ?= eco
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/mvv/$(FINAL_VARIANT)
-FINAL_STAGE = $(if $(filter eco,$(FINAL_VARIANT)),eco,finish)
+FINAL_STAGE = $(if $(filter eco,$(FINAL_VARIANT)),reconnect,finish)
 # The global route that the final database's wires come from
 FINAL_GRT = $(if $(filter eco,$(FINAL_VARIANT)),$(ECO_RESULTS)/6_0_eco_grt.odb,$(FLOW_RESULTS)/5_1_grt.odb)
 
-.PHONY: test model-test bench-check flow-check synth floorplan place cts route finish eco \
+.PHONY: test model-test bench-check flow-check synth floorplan place cts route finish eco reconnect \
         eco-swap check-floorplan early congestion own-checks layout-image final-image routed-image views \
         check-views signoff flow-clean
 
@@ -88,6 +89,16 @@ eco: finish
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 	  $(STAGE) write eco $(FLOW_RESULTS) $(ECO_INPUTS); fi
+
+# Nets that the router left short of a macro pin, routed again on the ECO's
+# routed database (kept as 6_1_routed.odb, so that this stage can run again
+# alone); its final report and GDS follow. Fails while a pin is missed.
+reconnect: eco
+	@if $(STAGE) check reconnect $(FLOW_RESULTS) $(RECONNECT_INPUTS); then echo "reconnect is up to date"; else \
+	  if [ ! -f $(ECO_RESULTS)/6_1_routed.odb ]; then cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_routed.odb; fi && \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/reconnect.tcl RUN_LOG_NAME_STEM=6_1_reconnect && \
+	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+	  $(STAGE) write reconnect $(FLOW_RESULTS) $(RECONNECT_INPUTS); fi
 
 # Threshold swaps on the ECO's routed database, then its final report and GDS
 # again. Kept apart from the ECO stage after run10, where the swapped database

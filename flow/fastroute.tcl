@@ -23,6 +23,27 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(MVV_SDC_FILE)
 
+# Wire estimate of this stage's repairs
+# On run26 the extracted wires held 0.78 of the capacitance that this stage
+# estimated on the platform's layer values, and the global routes were 26%
+# longer than the routed wire (658,320 against 521,661 um). The core_clk
+# latency at FF therefore read 21 to 22 ps long here, branches with more wire
+# lost more of it after routing, and hold moved by up to -30 ps. With the
+# platform's values scaled as below, the same endpoints read the latency
+# within 3.4 ps of the routed one, and 141 instead of 288 of them lost more
+# than 8 ps (runs/run27.rst).
+foreach {layer resistance capacitance} {
+  M2 4.62311E-02 1.84542E-01
+  M3 3.63251E-02 1.53955E-01
+  M4 2.03083E-02 1.89434E-01
+  M5 1.93005E-02 1.71593E-01
+  M6 1.18619E-02 1.76146E-01
+  M7 1.25311E-02 1.47030E-01
+} {
+  set_layer_rc -layer $layer -resistance [expr {0.80 * $resistance}] \
+    -capacitance [expr {0.78 * $capacitance}]
+}
+
 # Hold margin behind long balance nets
 # A delay buffer of flow/cts_balance.tcl that drives a single tree buffer far
 # away leaves a long clock wire without the tree's spacing rule. Routed on M5

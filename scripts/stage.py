@@ -5,7 +5,9 @@ A stage runs again when the content of its inputs changes, whatever their dates.
 and every later stage's, and exits 1 so that the caller runs the stage. `write` records
 the stamp after a run. A later stage's stamp includes the earlier one, so a rebuilt
 stage rebuilds everything after it. The eco stage keeps its results in the flow variant
-`eco` beside the base results, and its stamp with theirs.
+`eco` beside the base results, and its stamp with theirs. The reconnect stage rewrites
+the eco variant's final database from the ECO's routed one, which it keeps, so that
+it removes nothing when it runs again.
 """
 
 import hashlib
@@ -13,7 +15,7 @@ import pathlib
 import shutil
 import sys
 
-STAGES = ["synth", "floorplan", "place", "cts", "route", "finish", "eco"]
+STAGES = ["synth", "floorplan", "place", "cts", "route", "finish", "eco", "reconnect"]
 PREFIXES = {"synth": "1_", "floorplan": "2_", "place": "3_", "cts": "4_", "route": "5_", "finish": "6_"}
 
 
@@ -46,6 +48,8 @@ def main():
     for later in STAGES[index:]:
         if later == "eco":
             shutil.rmtree(pathlib.Path(results).parent / "eco", ignore_errors=True)
+        elif later == "reconnect":
+            pass  # starts again from the ECO's routed database, 6_1_routed.odb
         else:
             for path in pathlib.Path(results).glob(PREFIXES[later] + "*"):
                 path.unlink()
