@@ -22,7 +22,7 @@ CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_leaves.tcl 
 ROUTE_INPUTS = flow/fastroute.tcl flow/grt_post.tcl
 FINISH_INPUTS = flow/final_pre.tcl
 ECO_INPUTS = flow/eco.tcl flow/hold_ports.tcl
-RECONNECT_INPUTS = flow/reconnect.tcl flow/macro_pins.tcl
+RECONNECT_INPUTS = flow/reconnect.tcl flow/reconnect_route.py flow/macro_pins.tcl
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/mvv/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/mvv/eco
 
@@ -90,12 +90,19 @@ eco: finish
 	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 	  $(STAGE) write eco $(FLOW_RESULTS) $(ECO_INPUTS); fi
 
-# Nets that the router left short of a macro pin, routed again on the ECO's
-# routed database (kept as 6_1_routed.odb, so that this stage can run again
-# alone); its final report and GDS follow. Fails while a pin is missed.
+# Nets that the router left short of a macro pin, routed again with their
+# neighbours in a scratch session that holds every other wire
+# (flow/reconnect_route.py), and put into the ECO's routed database (kept as
+# 6_1_routed.odb, so that this stage can run again alone); its final report and
+# GDS follow. Fails while a pin is missed.
 reconnect: eco
 	@if $(STAGE) check reconnect $(FLOW_RESULTS) $(RECONNECT_INPUTS); then echo "reconnect is up to date"; else \
 	  if [ ! -f $(ECO_RESULTS)/6_1_routed.odb ]; then cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_routed.odb; fi && \
+	  mkdir -p $(ECO_LOGS) && \
+	  { openroad -python -no_init -exit flow/reconnect_route.py $(ECO_RESULTS)/6_1_routed.odb \
+	      $(ECO_RESULTS)/6_1_reconnect.def $(FLOW_THREADS) > $(ECO_LOGS)/6_1_reconnect_route.log 2>&1 || \
+	    { tail -20 $(ECO_LOGS)/6_1_reconnect_route.log; exit 1; }; } && \
+	  grep '^reconnect:' $(ECO_LOGS)/6_1_reconnect_route.log && \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/reconnect.tcl RUN_LOG_NAME_STEM=6_1_reconnect && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 	  $(STAGE) write reconnect $(FLOW_RESULTS) $(RECONNECT_INPUTS); fi
