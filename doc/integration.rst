@@ -5,7 +5,8 @@ MVV is one flat hard block of 241.056 x 152.280 um that abuts the motion
 estimator (ME) along its north edge. Its surface and vector ports face the ME there, and the
 AHB-Lite, clock, reset and scan pins sit on the south edge. What is seen at the pins is
 specified in the MVV interface. Figures were measured on the final database of run23 (release
-1.2) unless a run is named beside them.
+1.2) unless a run is named beside them; release 1.3's (run28) are named where they were
+measured again.
 
 Changes from release 1.2
 ------------------------
@@ -15,9 +16,8 @@ netlist (see the MVV floorplan plan, section Floorplan), with a repair at the re
 crossings. Function, ports, the ME's pin order, modes, clocks, port budgets and the scan chains'
 make-up are unchanged. An integrator sees the repair around a reset of one domain (MVV
 interface, sections Where requests meet and Reset of one domain alone). What the ME and the top
-level place against has moved. Release 1.3 is not yet signed off, so the positions below
-come from its layout runs (run25 to run27, on the same floorplan) and may still move with the
-fixes that sign-off needs:
+level place against has moved. The positions below are those of release 1.3's signed-off
+database (run28), whose floorplan run25 to run27 share:
 
 .. list-table::
    :header-rows: 1
@@ -171,12 +171,12 @@ with the 5% derate, the late arrival of the rising edge at SS and the early one 
 
 The timing models give the shortest and longest path of each tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pin (``core_clk`` at SS
-258.6 and 388.5 ps for the rising edge). The view script leaves these as
+280.1 and 433.2 ps for the rising edge in release 1.3, run28; 258.6 and 388.5 ps in run23). The view script leaves these as
 ``write_timing_model`` writes them. The SRAM macros' clocks come from a clock gate in each
 wrapper, outside the registers' balance; on the tree step's estimate the line-buffer macros'
 clocks arrive 84 to 102 ps before the register mean at SS.
 
-Hold at MVV's pins and inside it is met with +2.9 ps at worst (FF). Timed flat at a top,
+Hold at MVV's pins and inside it is met with +1.7 ps at worst (FF, run28). Timed flat at a top,
 hold inside a block has read 4 to 6 ps worse than in the block alone (``signoff help closing``,
 section asap7 at 20,000 cells and more); this has not been measured for MVV, since no top exists, and a chip that
 times MVV flat should look for it.
@@ -237,10 +237,11 @@ The M9 straps run from y = 2.151 to 150.129 um. The M8 VSS straps run from x = 9
 226.80 um and the VDD straps from x = 12.40 to 230.00 um.
 
 MVV is held to a static drop of 3% on each rail, with 3 mW for each 64x256 macro and 1 mW for
-each 256x64 macro, fed at the M9 pins as ideal sources. Sign-off of run23 read 1.34% (9.35 mV,
-near the surface banks' channel) on VDD and 1.32% (9.22 mV) on VSS over the workload at TT,
-which leaves 1.66% of VDD and 1.68% of VSS for the chip's grid and bumps down to the M9 pins.
-MVV drew 63.03 mW at TT over the workload in that run.
+each 256x64 macro, fed at the M9 pins as ideal sources. Sign-off of release 1.3 (run28) read
+1.89% (13.2 mV) on VDD and 2.65% (18.5 mV) on VSS over the workload at TT, both in the surface
+banks' channel, which leaves 1.11% of VDD and only 0.35% of VSS for the chip's grid and bumps
+down to the M9 pins. MVV drew 63.92 mW at TT over the workload in that run. Release 1.2's
+larger outline read 1.34% and 1.32% (run23).
 
 Keep-outs
 ~~~~~~~~~
@@ -350,8 +351,10 @@ constraints of ``mvv_func.sdc``. The tolerance is 5 ps. The reset pins are left 
 their paths are under the crossing bound, which a model cannot carry. The worst difference was
 4.6 ps at SS (``ahb_hrdata[8]``, rising), 3.9 ps at TT (``ahb_hrdata[4]``, rising) and 4.4 ps
 at FF (``ahb_hrdata[8]``, falling), each in setup (run23; 3.7, 3.1 and 2.8 ps in release 1.1).
-The margin to the 5 ps tolerance is thin, so a later change in the models or the block can
-make this check fail without a fault in the views.
+On release 1.3 (run28) it was 2.9 ps at SS, 2.5 ps at TT and 2.4 ps at FF, each at
+``vp_data[58]`` (rising, setup); the AHB read-data outputs were not traced again there. The
+margin to the 5 ps tolerance is thin, so a later change in the models or the block can make
+this check fail without a fault in the views.
 
 The difference comes from the AHB read-data outputs, whose BUFx2 drivers sit 31 to 36 um
 north of their pins and carry the heaviest hand-off load (10 fF). It was traced on release

@@ -281,6 +281,17 @@ corner. Overflow is the global route's total. Area is the synthesized standard-c
      - 67,657 synthesized
      - 15,280
 
+   * - ``run28``
+     - 3a7b4bd (release 1.3, reconnect stage, run27's databases to the ECO by content stamp)
+     - release run: reconnect stage, views, whole sign-off, own checks, ``--record``, ``--release``
+     - +5.86 flow report of the reconnected database; +5.86 sign-off
+     - 0
+     - +1.72 sign-off; 6,970 hold buffers in all (run27)
+     - 0
+     - passed (sign-off): 0 open nets, 0 violations
+     - 67,657 synthesized
+     - 15,280
+
 Records
 -------
 
@@ -345,3 +356,8 @@ Records
   database, the fabric reset pulse repair, the release run of release 1.3 with the global
   route estimate scaled to the routed wires, its setup miss, and the sign-off of its ECO
   database (``run27_signoff_eco.txt``).
+* ``run28.rst``: the cause of run27's 3 open nets (another net's wire on the pin's own track at
+  the mirrored surface bank SB0), the reconnect stage that routes such nets in a session that
+  holds every other wire, and the release run of release 1.3 with ``--record`` and
+  ``--release`` (``run28_signoff.txt``, ``run28_record.txt``, ``run28_release.txt``); ``measure_run28.txt`` holds
+  its final database measured by ``scripts/measure_release.py``.
