@@ -223,7 +223,7 @@ It runs the reference model's tests, `signoff run signoff/mvv.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check
 (`scripts/check_floorplan.py`; a miss listed under its key in `signoff/pending` is printed
 and leaves it open, as the starting utilization is now) and `signoff run --early` on the
-placed database. A clean clone of 94a8bff took 14 minutes with an empty environment and HOME,
+placed database. A clean clone of 7ef4c87 took 28 minutes with an empty environment and HOME,
 with no other run on the machine.
 
 `make signoff` builds everything to GDS, runs the ECO stage on the routed database, writes
