@@ -371,5 +371,9 @@ Later changes
      - high
      - An access whose data phase meets the rising synchronized reset is stalled with
        ``ahb_hreadyout`` low, held through the reset like one on the first edge after a longer
-       reset, and then carried out as usual.
-     - bench ``fab_pulse``, run27
+       reset, and then carried out as usual. The stall cannot tell a pulse from a reset that
+       goes on, so the hold that it starts (``stall_hold_q``) adds wait states only while the
+       synchronized reset is low. Inside a longer reset ``ahb_hreadyout`` is then high from
+       the fourth edge after the pin falls, power-up included.
+     - bench ``fab_pulse``, run27; a reset that falls again after such an access
+       (``reset_after_pulse_access``), run29
