@@ -28,7 +28,8 @@ ECO_LOGS = $(FLOW_WORK)/logs/asap7/mvv/eco
 
 FIX_SRC = build/fix/src
 FIX_PATCHES = $(sort $(wildcard eco/*.patch))
-FIX_INPUTS = $(FIX_PATCHES) eco/ahb_hold.py eco/route_nets.py eco/design_copy.py eco/global_route.tcl
+FIX_INPUTS = $(FIX_PATCHES) eco/ahb_hold.py eco/route_nets.py eco/check_routes.tcl eco/design_copy.py
+FIX_GRT_INPUTS = eco/global_route.tcl
 FIX_RESULTS = $(FLOW_WORK)/results/asap7/mvv/fix
 FIX_LOGS = $(FLOW_WORK)/logs/asap7/mvv/fix
 FIX_REPORTS = $(FLOW_WORK)/reports/asap7/mvv/fix
@@ -152,8 +153,10 @@ fix: reconnect fix-src
 	  cp $(ECO_RESULTS)/6_final.sdc $(FIX_RESULTS)/6_final.sdc && \
 	  $(ORFS) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/reconnect.tcl RUN_LOG_NAME_STEM=6_1_reconnect && \
 	  $(ORFS) FLOW_VARIANT=fix do-6_report do-gds && \
-	  $(ORFS) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/eco/global_route.tcl RUN_LOG_NAME_STEM=6_2_fix_grt && \
 	  $(STAGE) write fix $(FLOW_RESULTS) $(FIX_INPUTS); fi
+	@if $(STAGE) check fixgrt $(FLOW_RESULTS) $(FIX_GRT_INPUTS); then echo "fixgrt is up to date"; else \
+	  $(ORFS) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/eco/global_route.tcl RUN_LOG_NAME_STEM=6_2_fix_grt && \
+	  $(STAGE) write fixgrt $(FLOW_RESULTS) $(FIX_GRT_INPUTS); fi
 
 # Threshold swaps on the ECO's routed database, then its final report and GDS
 # again. Kept apart from the ECO stage after run10, where the swapped database

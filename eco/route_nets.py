@@ -11,12 +11,16 @@ same shapes, so that the router can move nothing else. The router uses the
 access points that the database holds (eco/ahb_hold.py computes them), and
 each listed net gets route guides over its pins, since the new and changed
 nets have none that reach every pin. NETS.def gets the routing of the routed
-nets alone; flow/reconnect.tcl puts it into the database.
+nets alone; flow/reconnect.tcl puts it into the database. The routing is then
+checked with every net as ordinary wire (eco/check_routes.tcl), and the held
+nets that take part in a violation, from either check, are routed again with
+the others, up to five rounds.
 """
 
 import ast
 import os
 import re
+import subprocess
 import sys
 
 import odb
@@ -163,27 +167,15 @@ design.evalTclString(f"set_thread_count {threads}")
 design.evalTclString("remove_fillers")
 design.evalTclString(f"detailed_route -output_drc {out}.drc.rpt -droute_end_iter 12 -no_pin_access -verbose 1")
 
-# A violation against held wires is routed again with the nets that own
-# them, up to five rounds. With the held wires as obstructions in place of
-# special wiring, the router left one end-of-line keep-out violation against
-# them in every round on release 1.3's database, each time at another net.
-with open(f"{out}.drc.rpt") as handle:
-    report = handle.read()
-left = report.count("violation type")
-if left:
+# Another round with the held nets that take part in a violation. With the
+# held wires as obstructions in place of special wiring, the router left one
+# end-of-line keep-out violation against them in every round on release 1.3's
+# database, each time at another net.
+def again(report, left):
     culprits = {name for name in re.findall(r"net:(\S+)", report) if name not in targets}
-    for x1, y1, x2, y2, layer in re.findall(
-            r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\w+)", report):
-        area = [round(float(value) * block.getDbUnitsPerMicron()) for value in (x1, y1, x2, y2)]
-        area = (area[0] - NEAR // 2, area[1] - NEAR // 2, area[2] + NEAR // 2, area[3] + NEAR // 2)
-        for name, boxes in wiring.items():
-            if name not in targets and any(
-                    box[0].getName() == layer and box[1] < area[2] and box[3] > area[0]
-                    and box[2] < area[3] and box[4] > area[1] for box in boxes):
-                culprits.add(name)
     round_number = int(os.environ.get("ROUTE_NETS_ROUND", "1"))
     if not culprits or round_number >= 5:
-        raise SystemExit(f"route_nets: the router left {left} violations ({out}.drc.rpt)")
+        raise SystemExit(f"route_nets: {left} violations left")
     print(f"route_nets: {left} violations in round {round_number}; routing again with {' '.join(sorted(culprits))}")
     wider = f"{out}.nets{round_number}.txt"
     with open(names) as source, open(wider, "w") as handle:
@@ -192,6 +184,13 @@ if left:
     os.environ["ROUTE_NETS_ROUND"] = str(round_number + 1)
     os.execvp("openroad", ["openroad", "-python", "-no_init", "-exit", os.path.abspath(__file__),
                            placed, wider, out, str(threads)])
+
+
+with open(f"{out}.drc.rpt") as handle:
+    report = handle.read()
+left = report.count("violation type")
+if left:
+    again(report, left)
 
 design.evalTclString(f"write_def {scratch}")
 entries = def_nets(scratch)
@@ -205,3 +204,36 @@ with open(out, "w") as handle:
         handle.write(f"- {entry[1]} " + " ".join(entry[entry.index("ROUTED") - 1:]) + "\n")
     handle.write("END NETS\nEND DESIGN\n")
 print(f"route_nets: routing of {len(targets)} nets written to {out}")
+
+# The same routing checked with every net as ordinary wire, over the routed nets
+boxes = [iterm.getBBox() for name in targets for iterm in block.findNet(name).getITerms()]
+margin = 2 * units
+area = (min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
+        max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin)
+check = subprocess.run(
+    ["openroad", "-no_init", "-exit", "-threads", str(threads), os.path.join(HERE, "check_routes.tcl")],
+    env=dict(os.environ, ECO_ODB=placed, ECO_DEF=out, ECO_BOX=" ".join(str(value) for value in area),
+             ECO_REPORT=f"{out}.check.rpt"),
+    capture_output=True, text=True)
+print(check.stdout[-2000:])
+found = re.search(r"check_routes: (\d+) violations", check.stdout)
+if check.returncode != 0 or not found:
+    raise SystemExit(f"route_nets: the check of {out} did not finish")
+
+# A marker that names one net alone is left out: the check marks held wires
+# so too (25 such markers in the same box on release 1.3's database, which
+# sign-off's routing check passed), so only markers between a routed net and
+# another net count here
+with open(f"{out}.check.rpt") as handle:
+    markers = handle.read().split("violation type")[1:]
+pairs = [marker for marker in markers if len(set(re.findall(r"net:(\S+)", marker))) > 1]
+ours = [marker for marker in pairs if set(re.findall(r"net:(\S+)", marker)) & set(targets)]
+print(f"route_nets: the check marked {len(markers)} places, {len(pairs)} between two nets, "
+      f"{len(ours)} of them at routed nets")
+if any(set(re.findall(r"net:(\S+)", marker)) <= set(targets) for marker in ours):
+    raise SystemExit(f"route_nets: the check marked two routed nets ({out}.check.rpt)")
+if ours:
+    os.rename(out, f"{out}.failed")
+    again("".join(ours), len(ours))
+print(f"route_nets: the check found no violation at routed nets in "
+      f"({', '.join(f'{value / units:.1f}' for value in area)}) um")

@@ -8,7 +8,7 @@ stage rebuilds everything after it. The eco stage keeps its results in the flow 
 `eco` beside the base results, and its stamp with theirs. The reconnect stage rewrites
 the eco variant's final database from the ECO's routed one, which it keeps, so that
 it removes nothing when it runs again. The fix stage, the functional ECO, keeps its
-results in the flow variant `fix`.
+results in the flow variant `fix`, and the fixgrt stage adds its global route there.
 """
 
 import hashlib
@@ -16,7 +16,7 @@ import pathlib
 import shutil
 import sys
 
-STAGES = ["synth", "floorplan", "place", "cts", "route", "finish", "eco", "reconnect", "fix"]
+STAGES = ["synth", "floorplan", "place", "cts", "route", "finish", "eco", "reconnect", "fix", "fixgrt"]
 PREFIXES = {"synth": "1_", "floorplan": "2_", "place": "3_", "cts": "4_", "route": "5_", "finish": "6_"}
 
 
@@ -49,6 +49,8 @@ def main():
     for later in STAGES[index:]:
         if later in ("eco", "fix"):
             shutil.rmtree(pathlib.Path(results).parent / later, ignore_errors=True)
+        elif later == "fixgrt":
+            (pathlib.Path(results).parent / "fix" / "6_2_fix_grt.odb").unlink(missing_ok=True)
         elif later == "reconnect":
             pass  # starts again from the ECO's routed database, 6_1_routed.odb
         else:

@@ -18,3 +18,5 @@ gds = "build/$work/results/asap7/mvv/$variant/6_final.gds"
 [frozen]
 start = "build/$work/results/asap7/mvv/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs.stall_hold_q$_DFFE_PN_"]
+reason = "the ECO's one new register joins held_q's clock leaf"
