@@ -291,6 +291,16 @@ corner. Overflow is the global route's total. Area is the synthesized standard-c
      - passed (sign-off): 0 open nets, 0 violations
      - 67,657 synthesized
      - 15,280
+   * - ``run29``
+     - 5466807, 8e2b790 (release 1.4, functional ECO on run28's database)
+     - functional ECO (``make fix``), views, whole sign-off of ``signoff/mvv_fix.toml`` with ``--record`` and ``--release``, own checks
+     - +5.86 sign-off
+     - 0
+     - +1.72 sign-off; 4 hold buffers added to release 1.3's 6,970
+     - 0 (global route of the final database)
+     - passed (sign-off): 0 open nets, 0 violations
+     - 67,569 synthesized (patched copy)
+     - 15,303
 
 Records
 -------
@@ -361,3 +371,7 @@ Records
   holds every other wire, and the release run of release 1.3 with ``--record`` and
   ``--release`` (``run28_signoff.txt``, ``run28_record.txt``, ``run28_release.txt``); ``measure_run28.txt`` holds
   its final database measured by ``scripts/measure_release.py``.
+* ``run29.rst``: the AHB reset hold repaired by a functional ECO on release 1.3's database (the
+  patch, the bench case that fails without it, the database edit, the scratch routing with
+  special wiring and its check), and the sign-off of release 1.4 with ``--record`` and
+  ``--release`` (``run29_record.txt``, ``run29_release.txt``, ``run29_own_checks.txt``).
