@@ -30,7 +30,7 @@ register aside (8 cells added, 0 moved or removed). run29 is that stage on run28
 --record` (SIGNOFF PASS, 29 checks), our own checks, and `signoff run --release`
 (runs/run29_release.txt). Timing, power and drop equal release 1.3's to the reported digit
 (setup +5.862 ps, hold +1.718 ps, 63.92 mW, VSS 2.65%). Release 1.4 is commit 8e2b790; later
-commits change documents and run records only.
+commits change documents, run records and the text of a project row in `signoff/pending` only.
 
 **Release 1.3: SIGNOFF PASS (`signoff run --release`, 29 checks).** Release 1.3 is commit 7390aa1,
 its release run run28 (runs/run28.rst). It holds release 1.2's design on an outline sized
@@ -267,8 +267,8 @@ patch (`make fix-bench-check`, `signoff/mvv_fix.toml` on the copy that `make fix
 writes), the flow through placement, the floorplan and scan check
 (`scripts/check_floorplan.py`; a miss listed under its key in `signoff/pending` is printed
 and leaves it open, as the starting utilization is now) and `signoff run --early` on the
-placed database. A clean clone of 7ef4c87 took 28 minutes with an empty environment and HOME,
-with no other run on the machine.
+placed database. A clean clone of 8e2b790 took 34 minutes with an empty environment and HOME,
+at low priority beside a sign-off run (`.ci/run`, passed).
 
 `make signoff` builds everything to GDS, runs the ECO stage on the routed database and the
 functional ECO on its result, writes
