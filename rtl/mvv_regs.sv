@@ -66,6 +66,7 @@ module mvv_regs (
   logic        hresp_q;
   logic        held_q;
   logic        held_late_q;
+  logic        stall_hold_q;
   logic        held_write_q;
   logic        held_good_q;
   logic        taken_q;
@@ -88,6 +89,12 @@ module mvv_regs (
   // first edge, in the transfer's data phase: the transfer is then stalled and held in the same
   // way. The hold lapses after two edges, so a transfer started during the reset itself, where
   // the master must drive IDLE, is not taken.
+  // A stall cannot tell a pulse from a reset that goes on. A hold that a stall started
+  // (stall_hold_q) serves a pulse, where fab_rst is low again on the hold's first edge. If fab_rst
+  // is still high there, the reset goes on and the master has given the access up: the hold ends
+  // on that edge, with no wait state, keeps no address phase and carries nothing out, so a
+  // transfer started on that edge is held as after any reset. Inside a longer reset
+  // ahb_hreadyout is then high from the fourth edge after ahb_hresetn falls.
   logic       transfer_taken;
   logic       access_mapped;
   logic       address_good;
@@ -102,7 +109,7 @@ module mvv_regs (
   assign transfer_taken = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign access_mapped = (ahb_haddr[11:6] == 6'd0) & (ahb_haddr[5:2] <= WORD_VECTOR_COUNT) & (ahb_haddr[1:0] == 2'd0);
   assign address_good = access_mapped & (ahb_hsize == 3'b010);
-  assign held = held_q | held_late_q;
+  assign held = (held_q & ~(stall_hold_q & fab_rst)) | held_late_q;
   assign stalled = fab_rst & taken_q;
   assign keep_phase = held | stalled;
   assign phase_taken = held | transfer_taken;
@@ -176,7 +183,10 @@ module mvv_regs (
 
   always_ff @(posedge bus_clk) begin
     held_q <= fab_rst & (transfer_taken | taken_q) & ~held;
-    held_late_q <= fab_rst & held_q;
+    held_late_q <= fab_rst & held_q & ~stall_hold_q;
+    if (!held) begin
+      stall_hold_q <= taken_q;
+    end
     if (!keep_phase) begin
       held_write_q <= ahb_hwrite & transfer_taken;
       held_good_q <= transfer_taken & address_good;
