@@ -26,44 +26,27 @@ RECONNECT_INPUTS = flow/reconnect.tcl flow/reconnect_route.py flow/macro_pins.tc
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/mvv/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/mvv/eco
 
-FIX_SRC = build/fix/src
-FIX_PATCHES = $(sort $(wildcard eco/*.patch))
-FIX_INPUTS = $(FIX_PATCHES) eco/ahb_hold.py eco/route_nets.py eco/check_routes.tcl eco/design_copy.py
-FIX_GRT_INPUTS = eco/global_route.tcl
-FIX_RESULTS = $(FLOW_WORK)/results/asap7/mvv/fix
-FIX_LOGS = $(FLOW_WORK)/logs/asap7/mvv/fix
-FIX_REPORTS = $(FLOW_WORK)/reports/asap7/mvv/fix
-FIX_SYNTH_WORK = $(FLOW_WORK)/fix_synth
-
-# The database that is signed off and handed over: the functional ECO's
-# (fix), the ECO stage's (eco), or the flow's own (base)
-FINAL_VARIANT ?= fix
+# The database that is signed off and handed over: the ECO stage's (eco) or
+# the flow's own (base)
+FINAL_VARIANT ?= eco
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/mvv/$(FINAL_VARIANT)
-FINAL_STAGE = $(if $(filter fix,$(FINAL_VARIANT)),fix,$(if $(filter eco,$(FINAL_VARIANT)),reconnect,finish))
-SIGNOFF_CONFIG = $(if $(filter fix,$(FINAL_VARIANT)),signoff/mvv_fix.toml,signoff/mvv.toml)
-# The global route of the final database: a route of its own for fix, else
-# the one that its wires come from
-FINAL_GRT = $(if $(filter fix,$(FINAL_VARIANT)),$(FIX_RESULTS)/6_2_fix_grt.odb,$(if $(filter eco,$(FINAL_VARIANT)),$(ECO_RESULTS)/6_0_eco_grt.odb,$(FLOW_RESULTS)/5_1_grt.odb))
-XPROP_ARGS = $(if $(filter fix,$(FINAL_VARIANT)),$(foreach file,$(wildcard $(FIX_SRC)/rtl/*.sv),--replace $(file)))
-CHAIN_REPORT = $(if $(filter fix,$(FINAL_VARIANT)),$(FIX_REPORTS),$(FLOW_WORK)/reports/asap7/mvv/base)/scan_chains.txt
+FINAL_STAGE = $(if $(filter eco,$(FINAL_VARIANT)),reconnect,finish)
+# The global route that the final database's wires come from
+FINAL_GRT = $(if $(filter eco,$(FINAL_VARIANT)),$(ECO_RESULTS)/6_0_eco_grt.odb,$(FLOW_RESULTS)/5_1_grt.odb)
+CHAIN_REPORT = $(FLOW_WORK)/reports/asap7/mvv/base/scan_chains.txt
 
-.PHONY: test model-test bench-check fix-bench-check flow-check synth floorplan place cts route finish eco reconnect \
-        fix-src fix \
+.PHONY: test model-test bench-check flow-check synth floorplan place cts route finish eco reconnect \
         eco-swap check-floorplan early congestion own-checks layout-image final-image routed-image views \
         check-views signoff flow-clean
 
 # The README's test command, which CI runs
-test: model-test bench-check fix-bench-check flow-check
+test: model-test bench-check flow-check
 
 model-test:
 	python3 -m pytest -q model
 
 bench-check:
 	signoff run signoff/mvv.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/ci
-
-# The bench, coverage and mutants of the design with the functional ECO's patch
-fix-bench-check: fix-src
-	signoff run signoff/mvv_fix.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/fix-ci
 
 flow-check: place check-floorplan early
 
@@ -125,39 +108,6 @@ reconnect: eco
 	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 	  $(STAGE) write reconnect $(FLOW_RESULTS) $(RECONNECT_INPUTS); fi
 
-# Functional ECO on the reconnect stage's database. The design stays as
-# rtl/ and tb/ hold it, so that the stages above rebuild release 1.3's
-# database, and the change is eco/*.patch, applied to a copy in $(FIX_SRC).
-# The copy is synthesized for sign-off's equivalence check. eco/ahb_hold.py
-# adds the new cells to the final database, eco/route_nets.py routes the nets
-# they touch with every other wire held, flow/reconnect.tcl reads that routing
-# in, and eco/global_route.tcl routes the result globally for requirement 6,
-# all in the flow variant fix.
-fix-src:
-	rm -rf $(FIX_SRC) && mkdir -p $(FIX_SRC) && cp -r rtl tb design.json $(FIX_SRC)/
-	for patch in $(FIX_PATCHES); do patch -s -p1 -d $(FIX_SRC) < $$patch || exit 1; done
-	python3 eco/design_copy.py $(FIX_SRC)
-
-fix: reconnect fix-src
-	@if $(STAGE) check fix $(FLOW_RESULTS) $(FIX_INPUTS); then echo "fix is up to date"; else \
-	  rm -rf $(FIX_SYNTH_WORK) $(FIX_LOGS) $(FIX_REPORTS) && mkdir -p $(FIX_RESULTS) $(FIX_LOGS) $(FIX_REPORTS) && \
-	  $(ORFS) WORK_HOME=$(FIX_SYNTH_WORK) VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(FIX_SRC)/rtl/*.sv))" synth && \
-	  openroad -python -no_init -exit eco/ahb_hold.py $(ECO_RESULTS)/6_final.odb $(FIX_RESULTS)/6_1_routed.odb \
-	    $(FIX_RESULTS)/6_1_fix_nets.txt $(FLOW_WORK)/reports/asap7/mvv/base/scan_chains.txt \
-	    $(FIX_REPORTS)/scan_chains.txt $(FLOW_THREADS) > $(FIX_LOGS)/6_1_fix_edit.log 2>&1 && \
-	  { openroad -python -no_init -exit eco/route_nets.py $(FIX_RESULTS)/6_1_routed.odb $(FIX_RESULTS)/6_1_fix_nets.txt \
-	      $(FIX_RESULTS)/6_1_reconnect.def $(FLOW_THREADS) > $(FIX_LOGS)/6_1_fix_route.log 2>&1 || \
-	    { tail -20 $(FIX_LOGS)/6_1_fix_route.log; exit 1; }; } && \
-	  grep '^route_nets:' $(FIX_LOGS)/6_1_fix_route.log && \
-	  cp $(ECO_RESULTS)/6_final.sdc $(FIX_RESULTS)/6_1_fill.sdc && \
-	  cp $(ECO_RESULTS)/6_final.sdc $(FIX_RESULTS)/6_final.sdc && \
-	  $(ORFS) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/reconnect.tcl RUN_LOG_NAME_STEM=6_1_reconnect && \
-	  $(ORFS) FLOW_VARIANT=fix do-6_report do-gds && \
-	  $(STAGE) write fix $(FLOW_RESULTS) $(FIX_INPUTS); fi
-	@if $(STAGE) check fixgrt $(FLOW_RESULTS) $(FIX_GRT_INPUTS); then echo "fixgrt is up to date"; else \
-	  $(ORFS) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/eco/global_route.tcl RUN_LOG_NAME_STEM=6_2_fix_grt && \
-	  $(STAGE) write fixgrt $(FLOW_RESULTS) $(FIX_GRT_INPUTS); fi
-
 # Threshold swaps on the ECO's routed database, then its final report and GDS
 # again. Kept apart from the ECO stage after run10, where the swapped database
 # was written after extraction and its GDS lacked 9 M2 wires.
@@ -205,7 +155,7 @@ flow-clean:
 	rm -rf $(FLOW_WORK)
 
 # Our own checks of the targets that signoff does not measure, and the port report
-own-checks: $(if $(filter fix,$(FINAL_VARIANT)),fix-src)
+own-checks:
 	@failed=0; \
 	openroad -python -no_init -exit scripts/congestion.py --odb $(FINAL_GRT) || failed=1; \
 	openroad -no_init -exit -db $(FINAL_RESULTS)/6_final.odb scripts/check_pins.tcl || failed=1; \
@@ -221,12 +171,12 @@ own-checks: $(if $(filter fix,$(FINAL_VARIANT)),fix-src)
 	MVV_ODB=$(FINAL_RESULTS)/6_final.odb MVV_SDC=constraints/mvv_func.sdc MVV_SPEF=$(FINAL_RESULTS)/6_final.spef \
 	  MVV_CORNER=fast openroad -no_init -exit scripts/port_paths.tcl || failed=1; \
 	scripts/scan_shift_sim.sh --report $(CHAIN_REPORT) $(FINAL_RESULTS)/6_final.odb || failed=1; \
-	python3 scripts/xprop_sim.py $(XPROP_ARGS) || failed=1; \
+	python3 scripts/xprop_sim.py || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "OWN CHECKS FAILED"; exit 1; fi; echo "OWN CHECKS PASSED"
 
 # Everything from a clean checkout to GDS, the views, the sign-off run and our checks
 signoff: $(FINAL_STAGE) views
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) -j $(SIGNOFF_THREADS) --out build/signoff/mvv; \
+	signoff run signoff/mvv.toml -D variant=$(FINAL_VARIANT) -j $(SIGNOFF_THREADS) --out build/signoff/mvv; \
 	  verdict=$$?; $(MAKE) own-checks; checks=$$?; exit $$((verdict || checks))
 
 # Hand-off views from the final database: GDS, LEF, Liberty at each sign-off

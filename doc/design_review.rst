@@ -372,8 +372,20 @@ Later changes
      - An access whose data phase meets the rising synchronized reset is stalled with
        ``ahb_hreadyout`` low, held through the reset like one on the first edge after a longer
        reset, and then carried out as usual. The stall cannot tell a pulse from a reset that
-       goes on, so the hold that it starts (``stall_hold_q``) adds wait states only while the
-       synchronized reset is low. Inside a longer reset ``ahb_hreadyout`` is then high from
-       the fourth edge after the pin falls, power-up included.
+       goes on, so a hold that it starts (``stall_hold_q``) ends on its first edge if the
+       synchronized reset is still high there, with no wait state and nothing carried out.
+       Inside a longer reset ``ahb_hreadyout`` is then high from the fourth edge after the pin
+       falls, power-up included.
      - bench ``fab_pulse``, run27; a reset that falls again after such an access
        (``reset_after_pulse_access``), run29
+   * - L23
+     - A second ``ahb_hresetn`` fall of two or three edges just after an access on the first
+       edge after a release. The access was carried out between the two resets, the second
+       reset stalled it again, and the stall's hold ran on while it was hidden from
+       ``ahb_hreadyout``. It kept the old address phase and dropped the master's first access
+       after the second release, so a write went to the old register or was lost with OKAY.
+     - high
+     - A hold that a stall started is no hold on an edge where the synchronized reset is still
+       high, as in L22. It keeps no address phase there, so an access on that edge starts a
+       hold of its own and is carried out.
+     - bench ``fab_pulse``, ``access_after_second_reset``, run30

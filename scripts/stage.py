@@ -7,8 +7,7 @@ the stamp after a run. A later stage's stamp includes the earlier one, so a rebu
 stage rebuilds everything after it. The eco stage keeps its results in the flow variant
 `eco` beside the base results, and its stamp with theirs. The reconnect stage rewrites
 the eco variant's final database from the ECO's routed one, which it keeps, so that
-it removes nothing when it runs again. The fix stage, the functional ECO, keeps its
-results in the flow variant `fix`, and the fixgrt stage adds its global route there.
+it removes nothing when it runs again.
 """
 
 import hashlib
@@ -16,7 +15,7 @@ import pathlib
 import shutil
 import sys
 
-STAGES = ["synth", "floorplan", "place", "cts", "route", "finish", "eco", "reconnect", "fix", "fixgrt"]
+STAGES = ["synth", "floorplan", "place", "cts", "route", "finish", "eco", "reconnect"]
 PREFIXES = {"synth": "1_", "floorplan": "2_", "place": "3_", "cts": "4_", "route": "5_", "finish": "6_"}
 
 
@@ -47,10 +46,8 @@ def main():
     if stamp.exists() and stamp.read_text().strip() == value:
         return 0
     for later in STAGES[index:]:
-        if later in ("eco", "fix"):
+        if later == "eco":
             shutil.rmtree(pathlib.Path(results).parent / later, ignore_errors=True)
-        elif later == "fixgrt":
-            (pathlib.Path(results).parent / "fix" / "6_2_fix_grt.odb").unlink(missing_ok=True)
         elif later == "reconnect":
             pass  # starts again from the ECO's routed database, 6_1_routed.odb
         else:
