@@ -25,17 +25,21 @@ ECO_INPUTS = flow/eco.tcl flow/hold_ports.tcl
 RECONNECT_INPUTS = flow/reconnect.tcl flow/reconnect_route.py flow/macro_pins.tcl
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/mvv/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/mvv/eco
+DROP_INPUTS = flow/drop_move.py eco/route_nets.py eco/check_routes.tcl flow/reconnect_route.py flow/reconnect.tcl
+DROP_RESULTS = $(FLOW_WORK)/results/asap7/mvv/drop
+DROP_LOGS = $(FLOW_WORK)/logs/asap7/mvv/drop
 
-# The database that is signed off and handed over: the ECO stage's (eco) or
-# the flow's own (base)
-FINAL_VARIANT ?= eco
+# The database that is signed off and handed over: the drop stage's (drop),
+# the ECO stage's (eco) or the flow's own (base)
+FINAL_VARIANT ?= drop
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/mvv/$(FINAL_VARIANT)
-FINAL_STAGE = $(if $(filter eco,$(FINAL_VARIANT)),reconnect,finish)
-# The global route that the final database's wires come from
-FINAL_GRT = $(if $(filter eco,$(FINAL_VARIANT)),$(ECO_RESULTS)/6_0_eco_grt.odb,$(FLOW_RESULTS)/5_1_grt.odb)
+FINAL_STAGE = $(if $(filter drop,$(FINAL_VARIANT)),drop,$(if $(filter eco,$(FINAL_VARIANT)),reconnect,finish))
+# The global route that the final database's wires come from (the drop stage
+# routes two nets again in detail)
+FINAL_GRT = $(if $(filter base,$(FINAL_VARIANT)),$(FLOW_RESULTS)/5_1_grt.odb,$(ECO_RESULTS)/6_0_eco_grt.odb)
 CHAIN_REPORT = $(FLOW_WORK)/reports/asap7/mvv/base/scan_chains.txt
 
-.PHONY: test model-test bench-check flow-check synth floorplan place cts route finish eco reconnect \
+.PHONY: test model-test bench-check flow-check synth floorplan place cts route finish eco reconnect drop \
         eco-swap check-floorplan early congestion own-checks layout-image final-image routed-image views \
         check-views signoff flow-clean
 
@@ -107,6 +111,26 @@ reconnect: eco
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/reconnect.tcl RUN_LOG_NAME_STEM=6_1_reconnect && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 	  $(STAGE) write reconnect $(FLOW_RESULTS) $(RECONNECT_INPUTS); fi
+
+# Static drop repair on the reconnect stage's database: flow/drop_move.py
+# moves one clock buffer to a lighter rail with every other cell locked,
+# eco/route_nets.py routes its nets with every other wire held, and
+# flow/reconnect.tcl reads that routing in, in the flow variant drop
+drop: reconnect
+	@if $(STAGE) check drop $(FLOW_RESULTS) $(DROP_INPUTS); then echo "drop is up to date"; else \
+	  rm -rf $(DROP_RESULTS) $(DROP_LOGS) && mkdir -p $(DROP_RESULTS) $(DROP_LOGS) && \
+	  openroad -python -no_init -exit flow/drop_move.py $(ECO_RESULTS)/6_final.odb $(DROP_RESULTS)/6_1_routed.odb \
+	    $(DROP_RESULTS)/6_1_drop_nets.txt $(FLOW_THREADS) > $(DROP_LOGS)/6_1_drop_move.log 2>&1 && \
+	  grep '^drop:' $(DROP_LOGS)/6_1_drop_move.log && \
+	  { openroad -python -no_init -exit eco/route_nets.py $(DROP_RESULTS)/6_1_routed.odb $(DROP_RESULTS)/6_1_drop_nets.txt \
+	      $(DROP_RESULTS)/6_1_reconnect.def $(FLOW_THREADS) > $(DROP_LOGS)/6_1_drop_route.log 2>&1 || \
+	    { tail -20 $(DROP_LOGS)/6_1_drop_route.log; exit 1; }; } && \
+	  grep '^route_nets:' $(DROP_LOGS)/6_1_drop_route.log && \
+	  cp $(ECO_RESULTS)/6_final.sdc $(DROP_RESULTS)/6_1_fill.sdc && \
+	  cp $(ECO_RESULTS)/6_final.sdc $(DROP_RESULTS)/6_final.sdc && \
+	  $(ORFS) FLOW_VARIANT=drop run RUN_SCRIPT=$(CURDIR)/flow/reconnect.tcl RUN_LOG_NAME_STEM=6_1_reconnect && \
+	  $(ORFS) FLOW_VARIANT=drop do-6_report do-gds && \
+	  $(STAGE) write drop $(FLOW_RESULTS) $(DROP_INPUTS); fi
 
 # Threshold swaps on the ECO's routed database, then its final report and GDS
 # again. Kept apart from the ECO stage after run10, where the swapped database

@@ -7,7 +7,8 @@ the stamp after a run. A later stage's stamp includes the earlier one, so a rebu
 stage rebuilds everything after it. The eco stage keeps its results in the flow variant
 `eco` beside the base results, and its stamp with theirs. The reconnect stage rewrites
 the eco variant's final database from the ECO's routed one, which it keeps, so that
-it removes nothing when it runs again.
+it removes nothing when it runs again. The drop stage keeps its results in the flow
+variant `drop`.
 """
 
 import hashlib
@@ -15,7 +16,7 @@ import pathlib
 import shutil
 import sys
 
-STAGES = ["synth", "floorplan", "place", "cts", "route", "finish", "eco", "reconnect"]
+STAGES = ["synth", "floorplan", "place", "cts", "route", "finish", "eco", "reconnect", "drop"]
 PREFIXES = {"synth": "1_", "floorplan": "2_", "place": "3_", "cts": "4_", "route": "5_", "finish": "6_"}
 
 
@@ -46,7 +47,7 @@ def main():
     if stamp.exists() and stamp.read_text().strip() == value:
         return 0
     for later in STAGES[index:]:
-        if later == "eco":
+        if later in ("eco", "drop"):
             shutil.rmtree(pathlib.Path(results).parent / later, ignore_errors=True)
         elif later == "reconnect":
             pass  # starts again from the ECO's routed database, 6_1_routed.odb
