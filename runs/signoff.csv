@@ -4,19 +4,19 @@ mvv,bench_latency_cycles,29
 mvv,bench_steady_end_ns,7788
 mvv,bench_steady_start_ns,1387
 mvv,bench_surfaces_per_mcycle,125000
-mvv,cell_area_um2,11313.5
+mvv,cell_area_um2,11262.3
 mvv,core_area_um2,35027.5
 mvv,die_area_um2,36708
-mvv,excepted_endpoints,1254
+mvv,excepted_endpoints,1256
 mvv,exceptions,12
-mvv,hold_slack_ns,0.001718
+mvv,hold_slack_ns,0.003584
 mvv,max_delays_ns,5.889
 mvv,period_ns,0.889
-mvv,power_mw,63.9245
-mvv,setup_slack_ns,0.005862
-mvv,synth_cells,67651
-mvv,timed_endpoints,42336
-mvv,wire_length_um,516021
+mvv,power_mw,63.5772
+mvv,setup_slack_ns,0.002965
+mvv,synth_cells,67951
+mvv,timed_endpoints,42338
+mvv,wire_length_um,510534
 mvv_fix,bench_cycles,10231
 mvv_fix,bench_latency_cycles,29
 mvv_fix,bench_steady_end_ns,7788
