@@ -8,20 +8,20 @@ specified in the MVV interface. Figures were measured on the final database of r
 1.2) unless a run is named beside them; release 1.3's (run28) are named where they were
 measured again.
 
-Changes from release 1.3
+Changes from release 1.4
 ------------------------
 
-Release 1.4 is release 1.3's database with one functional ECO in the AHB register file. During
-a fabric reset that goes on, ``ahb_hreadyout`` is high with OKAY from the fourth ``fab_clk``
-edge after ``ahb_hresetn`` falls (MVV interface, section Where requests meet). Eight cells
-were added beside ``u_regs``'s bus registers near the south-west corner, and 33 nets there
-were routed again. Every other cell, the outline, the pins and their order, the clock tree's
-cells and the scan chains' order are release 1.3's, with the new register in chain 0 between
-``u_regs/taken_q`` and ``u_regs/held_q`` (10,081 flops in the chains). Chain 0 is therefore
-one flop longer (1,261 flops) and ``scan_out[0]`` now returns ``scan_in[0]`` inverted, so the
-tester's patterns for chain 0 must be written again. Timing, power and static drop read as in
-release 1.3 (run28) to the reported digit. The views were written again from the ECO's database
-and read back within 2.9 ps (run29).
+Release 1.5 is laid out again from RTL. The AHB register file keeps release 1.4's hold of an
+access across a short fabric reset and repairs its case of a second reset that falls while an
+access is held (MVV interface, section Where requests meet). The outline, the pins and their
+order, modes, clocks and port budgets are unchanged, since the floorplan's inputs are. Every
+cell is placed and routed anew, so the clock tree, the hold buffers and the scan chains'
+order differ from release 1.4's: the eight chains hold 10,081 flops (1,261 in chain 3, 1,260
+in the others, and the lockup latch in chain 0), ``scan_out[3]`` returns ``scan_in[3]``
+inverted, and the tester's patterns must be generated again from the new chain order. The views were written from run30's database and read back within 3.8 ps of the netlist with SPEF (run30).
+
+Release 1.4 was release 1.3's database with a functional ECO of eight cells in the AHB
+register file, and chain 0 one flop longer than release 1.3's.
 
 Changes from release 1.2
 ------------------------

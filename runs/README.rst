@@ -301,6 +301,16 @@ corner. Overflow is the global route's total. Area is the synthesized standard-c
      - passed (sign-off): 0 open nets, 0 violations
      - 67,569 synthesized (patched copy)
      - 15,303
+   * - ``run30``
+     - 73d2f7e to b3d943d, 64ad39c (release 1.5, laid out again from RTL)
+     - every stage from an empty build folder, the new drop stage, views, whole sign-off with ``--record`` and ``--release``, own checks
+     - +2.97 sign-off
+     - 0
+     - +3.58 sign-off; 6,332 hold buffers
+     - 0
+     - passed (sign-off): 0 open nets, 0 violations
+     - 67,957
+     - 15,332
 
 Records
 -------
@@ -375,3 +385,7 @@ Records
   patch, the bench case that fails without it, the database edit, the scratch routing with
   special wiring and its check), and the sign-off of release 1.4 with ``--record`` and
   ``--release`` (``run29_record.txt``, ``run29_release.txt``, ``run29_own_checks.txt``).
+* ``run30.rst``: the reset hold repaired for a second reset that falls while an access is held,
+  the layout again from RTL, the static drop on one rail between the surface banks and the drop
+  stage that moves five buffers off it, and the sign-off of release 1.5 (``run30_record.txt``,
+  ``run30_release.txt``, ``run30_own_checks.txt``).

@@ -5,32 +5,30 @@ every 8x8 block and direction the motion estimator sends a 16x8 SAD surface. MVV
 how similar the surface is to itself at eight lattice offsets, finds its minima, and when the
 surface looks periodic it returns the candidate that agrees best with the neighbouring
 vectors. It accepts one surface every 8 cycles at 1.125 GHz and returns each vector within 36
-cycles. The block is one flat level on ASAP7, 67,657 synthesized cells and six SRAM macros,
-built with OpenROAD-flow-scripts and our own hooks, with one functional ECO on top.
+cycles. The block is one flat level on ASAP7, 67,957 synthesized cells and six SRAM macros,
+built with OpenROAD-flow-scripts and our own hooks.
 
-![Final layout of run29, release 1.4, cells coloured by unit: the surface banks SB0 and SB1 at the south edge, the line buffers LB0 to LB3 south-east, the AHB register file u_regs in the south-west corner](runs/final_run29.png)
+![Final layout of run30, release 1.5, cells coloured by unit: the surface banks SB0 and SB1 at the south edge, the line buffers LB0 to LB3 south-east, the AHB register file u_regs in the south-west corner](runs/final_run30.png)
 
-**Release 1.4: SIGNOFF PASS (`signoff run signoff/mvv_fix.toml --release`, 30 checks).** Release 1.4 is release 1.3's database with one
-functional ECO in the AHB register file (runs/run29.rst). The repair of a one-edge
-`ahb_hresetn` pulse also stalled an access at the start of a fabric reset that goes on and
-held `ahb_hreadyout` low on the third to fifth `fab_clk` edges inside the reset. The register
-`stall_hold_q` now lets a hold that a stall started add wait states only while the
-synchronized reset is low, so `ahb_hreadyout` is high with OKAY from the fourth edge after the
-pin falls (doc/interface.rst, Where requests meet; doc/design_review.rst L22). A bench case in
-the `fab_pulse` run (a reset that falls again after the access on the first edge after a
-pulse) fails on release 1.3's RTL at N+6 and N+7 and passes with the change. The change is
-`eco/ahb_reset_hold.patch`, applied to a copy of `rtl/` and `tb/`, which stay as release 1.3
-so that `make` rebuilds its database. `make fix` adds 8 cells to that database (the register,
-its next-state gate, four hold buffers and two gates at the port) with every other cell
-locked, and routes 33 nets again in a session that holds every other wire. The sign-off
-configuration `signoff/mvv_fix.toml` keeps the limits and adds a `[frozen]` table: ports,
-pins and their order, outline, placement and the clock tree are release 1.3's, the new
-register aside (8 cells added, 0 moved or removed). run29 is that stage on run28's build
-(every earlier stage up to date by its content stamp), the hand-off views, `signoff run
---record` (SIGNOFF PASS, 29 checks), our own checks, and `signoff run --release`
-(runs/run29_release.txt). Timing, power and drop equal release 1.3's to the reported digit
-(setup +5.862 ps, hold +1.718 ps, 63.92 mW, VSS 2.65%). Release 1.4 is commit 8e2b790; later
-commits change documents, run records and the text of a project row in `signoff/pending` only.
+**Release 1.5: SIGNOFF PASS (`signoff run --release`, 29 checks).** Release 1.5 is laid out
+again from RTL (run30, runs/run30.rst). `rtl/` and `tb/` hold release 1.4's hold of an AHB
+access across a short fabric reset and its repair: a hold that a stall started is no hold on
+an edge where the synchronized reset is still high, so a second reset of two or three edges
+that falls while an access is held no longer drops the master's next access or writes its data
+to the old register (doc/design_review.rst L23, doc/interface.rst, Where requests meet). The
+bench case `access_after_second_reset` in the `fab_pulse` run fails on release 1.4's register
+file in all 48 rounds and passes now. run30 ran `make reconnect` from an empty build folder,
+then the new drop stage, which moves five write-data buffers off a VDD rail that the tree step
+had loaded with three large clock buffers (the reconnect stage's database read 3.01% of drop
+on VDD in sign-off). On the drop stage's database `signoff run --record` and `signoff run
+--release` passed, and so did our own checks and `make check-views`. Release 1.5 is commit
+64ad39c; later commits change documents and run records only.
+
+**Release 1.4: SIGNOFF PASS (`signoff run signoff/mvv_fix.toml --release`, 30 checks).** Release 1.4
+(commit 8e2b790, run29, runs/run29.rst) was release 1.3's database with a functional ECO of 8
+cells in the AHB register file (`stall_hold_q`), made by `make fix` from
+`eco/ahb_reset_hold.patch` and signed off with a `[frozen]` table against release 1.3. Its
+hold logic had the fault that release 1.5 repairs (doc/design_review.rst L23).
 
 **Release 1.3: SIGNOFF PASS (`signoff run --release`, 29 checks).** Release 1.3 is commit 7390aa1,
 its release run run28 (runs/run28.rst). It holds release 1.2's design on an outline sized
@@ -79,24 +77,24 @@ no longer waits in a delay line (doc/design_review.rst L11, L15). Each SRAM wrap
 macro clock on its chip enable (L12), the tree step reorders the scan chains by clock arrival
 (L13), and the ECO stage writes an untouched database as read from disk (L14).
 
-| Figure | Release 1.1 (run16) | Release 1.2 (run23) | Release 1.3 (run28) | Release 1.4 (run29) |
+| Figure | Release 1.2 (run23) | Release 1.3 (run28) | Release 1.4 (run29) | Release 1.5 (run30) |
 |---|---|---|---|---|
-| synthesized cells (flow synthesis; sign-off `size` counts 68,673 in run23 and 67,651 in run28, and release 1.1's record holds 74,140) | 74,146 | 68,679 | 67,657 | 67,569 in the ECO copy's synthesis (sign-off `size`); the layout holds release 1.3's netlist and 8 cells |
-| resolver cells, registers (flow synthesis) | 31,309, 3,374 | 25,289, 1,689 (aim 20,000 cells, missed) | not counted at synthesis; 23,813 cells and 1,689 registers on the final database (runs/measure_run28.txt) | as release 1.3 |
-| registers, whole block (flops and the lockup latch, final) | 11,675 | 10,006 | 10,081 | 10,082 |
-| standard-cell area (sign-off `cell_area_um2`) | 12,365 um2 | 11,259 um2 | 11,314 um2 | 11,315 um2 |
-| hold buffers inserted (tree step, global route, ECO) | 6,468 (5,638, 829, 1) | 5,958 (5,223, 727, 8); aim 2,000, missed | 6,970 (6,722, 234, 14); aim 2,000, missed | 6,974 (release 1.3's and the functional ECO's 4) |
-| power at TT over the workload | 80.68 mW | 63.03 mW (aim 70 mW) | 63.92 mW | 63.92 mW |
-| clock network, registers, combinational, macros | 19.06, 15.58, 17.00, 29.04 mW | 15.39, 12.87, 17.07, 17.70 mW | 15.95, 12.84, 17.42, 17.71 mW | 15.95, 12.84, 17.42, 17.71 mW |
-| setup at SS, `func` | +11.9 ps | +9.3 ps | +5.9 ps | +5.9 ps |
-| worst hold (FF) | +0.8 ps | +2.9 ps | +1.7 ps | +1.7 ps |
-| `core_clk` skew slow / fast (`check_clock.tcl`, plan 75 / 60 ps) | 94.7 / 58.8 ps | 49.6 / 29.9 ps | 57.1 / 48.6 ps | 57.1 / 48.6 ps |
-| `core_clk` insertion slow / fast (plan 500 / 300 ps) | 468.3 / 268.3 ps | 424.9 / 240.7 ps | 471.8 / 279.6 ps | 471.8 / 279.6 ps |
-| utilization at the floorplan (plan 46% +-1), final (`check_vt.py`) | 45.7%, 48.9% | 43.0% (missed), 46.0% | 45.64%, 49.2% | 45.64%, 49.2% |
-| wire length | 556,346 um | 508,699 um | 516,021 um | 516,065 um |
-| GCells above 90%, horizontal / vertical | 3.73% / 0.20% | 3.04% / 0.20% | 3.63% / 0.18% | 4.09% / 0.20% on a global route of the final database (release 1.3 4.08% / 0.20% the same way) |
+| synthesized cells (flow synthesis; sign-off `size` counts 68,673 in run23 and 67,651 in run28) | 68,679 | 67,657 | 67,569 in the ECO copy's synthesis (sign-off `size`); the layout holds release 1.3's netlist and 8 cells | 67,957 (sign-off `size` 67,951) |
+| resolver cells, registers (flow synthesis) | 25,289, 1,689 (aim 20,000 cells, missed) | not counted at synthesis; 23,813 cells and 1,689 registers on the final database (runs/measure_run28.txt) | as release 1.3 | not counted |
+| registers, whole block (flops and the lockup latch, final) | 10,006 | 10,081 | 10,082 | 10,082 |
+| standard-cell area (sign-off `cell_area_um2`) | 11,259 um2 | 11,314 um2 | 11,315 um2 | 11,262 um2 |
+| hold buffers inserted (tree step, global route, ECO) | 5,958 (5,223, 727, 8); aim 2,000, missed | 6,970 (6,722, 234, 14); aim 2,000, missed | 6,974 (release 1.3's and the functional ECO's 4) | 6,332 (5,888, 437, 7); aim 2,000, missed |
+| power at TT over the workload | 63.03 mW (aim 70 mW) | 63.92 mW | 63.92 mW | 63.58 mW |
+| clock network, registers, combinational, macros | 15.39, 12.87, 17.07, 17.70 mW | 15.95, 12.84, 17.42, 17.71 mW | 15.95, 12.84, 17.42, 17.71 mW | 15.74, 12.90, 17.24, 17.70 mW |
+| setup at SS, `func` | +9.3 ps | +5.9 ps | +5.9 ps | +3.0 ps |
+| worst hold (FF) | +2.9 ps | +1.7 ps | +1.7 ps | +3.6 ps |
+| `core_clk` skew slow / fast (`check_clock.tcl`, plan 75 / 60 ps) | 49.6 / 29.9 ps | 57.1 / 48.6 ps | 57.1 / 48.6 ps | 50.2 / 36.2 ps |
+| `core_clk` insertion slow / fast (plan 500 / 300 ps) | 424.9 / 240.7 ps | 471.8 / 279.6 ps | 471.8 / 279.6 ps | 447.4 / 257.2 ps |
+| utilization at the floorplan (plan 46% +-1), final (`check_vt.py`) | 43.0% (missed), 46.0% | 45.64%, 49.2% | 45.64%, 49.2% | 45.79%, 49.1% |
+| wire length | 508,699 um | 516,021 um | 516,065 um | 510,534 um |
+| GCells above 90%, horizontal / vertical | 3.04% / 0.20% | 3.63% / 0.18% | 4.09% / 0.20% on a global route of the final database (release 1.3 4.08% / 0.20% the same way) | 3.64% / 0.18% on the ECO stage's global route |
 
-Release 1.1 (commit ae5d4ec, run16) signed off with the same bench, limits and outline.
+Release 1.1 (commit ae5d4ec, run16, figures in runs/run16.rst) signed off with the same bench, limits and outline.
 Release 1.0 (commit 973f0bf, run14) missed sign-off's clock slew at TT on the 16
 `u_ingest/out_bank` registers; the tree step has since moved a leaf buffer beside them
 (`flow/cts_leaves.tcl`, doc/design_review.rst L10).
@@ -112,43 +110,42 @@ gate-level bench failed on a trial's netlists (L15). The outline is fixed at run
 
 ## Targets and results
 
-The table gives release 1.4's figures (run29, `signoff/mvv_fix.toml`). Figures are
-sign-off's (`signoff run`) unless a row names our own script. Timing is in `func` mode at the slow corner unless a row
-says otherwise.
+The table gives release 1.5's figures (run30, the drop stage's database). Figures are
+sign-off's (`signoff run`) unless a row names our own script. Timing is in `func` mode at the
+slow corner unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 30 checks (`signoff run --release`, after `--record`, which passed 29 and wrote the new row of `runs/signoff.csv`) | run29 |
-| frozen (ECO against release 1.3) | ports, pins, pin order, outline, placement, clock tree | 0 changes; 8 cells added, 0 moved, removed or resized; the new register excepted from the clock tree | run29 |
-| core clock setup, `func` | 889 ps, uncertainty 27 ps, 5% OCV | +5.9 ps at SS, +153.0 ps at TT, +221.9 ps at FF | run29 |
-| hold, both modes | uncertainty 8 ps (core), 60 ps (fabric) | met at every corner, worst +1.7 ps at FF | run29 |
-| `shift` mode setup | 5 ns | +2.28 ns at SS | run29 |
-| slew and capacitance | Liberty limits | met at every corner, worst slew 0.302 ns against 0.32 ns, capacitance 20.8 fF against 23.0 fF | run29 |
-| clock slew (`clocks`) | 60 ps at TT | 48.2 ps, 0 of 10,082 clock pins over | run29 |
-| port registers (`clocks`) | 5% of the period (44.5 ps) from the mean | 16.2 ps at SS | run29 |
-| DRC | no rule beyond a stock block's | passed (80 of 400 windows; 37,290 markers in 17 stock rules not judged) | run29 |
-| LVS, routing | clean | passed: 0 of 76,232 nets open, 0 shorts, 0 violations | run29 |
-| antennas | kit rules | none in ASAP7 (N/A) | run29 |
-| static IR drop | at most 3% per rail | VDD 1.89% (13.2 mV), VSS 2.65% (18.5 mV) | run29 |
-| power | reported | 63.92 mW at TT over the workload run | run29 |
-| throughput | at least 125,000 surfaces per Mcycle | 125,000 | bench `workload`, run29 |
-| latency, row 0 to `vp_valid` | at most 36 cycles | 29 | bench `workload`, run29 |
-| coverage | 90% of lines and branches | 98.85% of lines, 95.72% of branches | run29 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run29 |
-| gate-level bench | every test on the synthesized and final netlists | 24 of 24 items passed (the ECO copy's bench on its synthesis and on the final netlist) | run29 |
-| size | about 50,000 cells, `N_OFFSETS` 8 to 16 | 67,569 in the ECO copy's synthesis at `N_OFFSETS` = 8, 63,615 without buffers and ties (sign-off `size`); release 1.3's flow synthesis 67,657 | run29 |
-| die area | the outline of doc/plan.rst (Floorplan), 241.056 x 152.280 um | 36,708 um2 | run29 |
-| starting and final utilization | 46% | 45.64% at the floorplan (`check_floorplan.py`), 49.2% final (`check_vt.py`) | run27, run29 |
-| SLVT share | at most 25% of cells | 12.4% (9,361 of 75,748 cells) (`check_vt.py`) | run29 |
-| global route overflow | 0 | 0 (`congestion.py`, on a global route of the final database) | run29 |
-| GCells above 90% usage | at most 5% in each direction | horizontal 4.09%, vertical 0.20%, all layers 0.17%, on a global route of the final database made for the measure (`eco/global_route.tcl`, `congestion.py`); release 1.3's final database reads 4.08% and 0.20% the same way, and 3.63% and 0.18% on its ECO's own global route (run28) | run29 |
-| north pin slots | every pin in its listed slot | 389 of 389 (`check_pins.tcl`) | run29 |
-| scan | eight chains, near-equal | 8 chains, 10,081 flops (chain 0 has 1,261); shift simulation passes (2,778 cycles) | run29 |
-| four-state reset simulation | no unknown control output | passes (`xprop_sim.py` on the ECO copy's RTL) | run29 |
-| `core_clk` skew, slow and fast | 75 ps and 60 ps (doc/plan.rst) | 57.1 ps and 48.6 ps (`check_clock.tcl`) | run29 |
-| `core_clk` insertion, slow and fast | 500 ps and 300 ps | 471.8 ps and 279.6 ps | run29 |
-| `fab_clk` skew and insertion | 50/300 ps slow, 40/180 ps fast | 19.6/199.6 ps and 8.8/98.0 ps | run29 |
-| hand-off views | read back by their tools | passed, timing models within 2.9 ps of the netlist with SPEF at every corner (`make check-views`) | run29 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks (`signoff run --release`, after `--record`, which passed 28 and wrote the new rows of `runs/signoff.csv`) | run30 |
+| core clock setup, `func` | 889 ps, uncertainty 27 ps, 5% OCV | +3.0 ps at SS, +152.9 ps at TT, +225.0 ps at FF | run30 |
+| hold, both modes | uncertainty 8 ps (core), 60 ps (fabric) | met at every corner, worst +3.6 ps at FF | run30 |
+| `shift` mode setup | 5 ns | +2.20 ns at SS | run30 |
+| slew and capacitance | Liberty limits | met at every corner, worst slew 0.316 ns against 0.32 ns, capacitance 18.3 fF against 23.0 fF | run30 |
+| clock slew (`clocks`) | 60 ps at TT | 42.2 ps, 0 of 10,082 clock pins over | run30 |
+| port registers (`clocks`) | 5% of the period (44.5 ps) from the mean | 19.4 ps at SS | run30 |
+| DRC | no rule beyond a stock block's | passed (80 of 400 windows; 37,744 markers in 18 stock rules not judged) | run30 |
+| LVS, routing | clean | passed: 0 of 75,312 signal nets open, 0 shorts, 0 violations | run30 |
+| antennas | kit rules | none in ASAP7 (N/A) | run30 |
+| static IR drop | at most 3% per rail | VDD 2.76% (19.3 mV), VSS 2.68% (18.8 mV); the reconnect stage's database read VDD 3.01% | run30 |
+| power | reported | 63.58 mW at TT over the workload run | run30 |
+| throughput | at least 125,000 surfaces per Mcycle | 125,000 | bench `workload`, run30 |
+| latency, row 0 to `vp_valid` | at most 36 cycles | 29 | bench `workload`, run30 |
+| coverage | 90% of lines and branches | 98.85% of lines, 95.72% of branches | run30 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run30 |
+| gate-level bench | every test on the synthesized and final netlists | 24 of 24 items passed | run30 |
+| size | about 50,000 cells, `N_OFFSETS` 8 to 16 | 67,951 synthesized at `N_OFFSETS` = 8, 63,986 without buffers and ties (sign-off `size`) | run30 |
+| die area | the outline of doc/plan.rst (Floorplan), 241.056 x 152.280 um | 36,708 um2 | run30 |
+| starting and final utilization | 46% | 45.79% at the floorplan (`check_floorplan.py`), 49.1% final (`check_vt.py`) | run30 |
+| SLVT share | at most 25% of cells | 12.6% (9,448 of 74,848 cells) (`check_vt.py`) | run30 |
+| global route overflow | 0 | 0 (`congestion.py`, on the ECO stage's global route, from which every final wire but the drop stage's 17 nets comes) | run30 |
+| GCells above 90% usage | at most 5% in each direction | horizontal 3.64%, vertical 0.18%, all layers 0.17% (`congestion.py`, same route) | run30 |
+| north pin slots | every pin in its listed slot | 389 of 389 (`check_pins.tcl`) | run30 |
+| scan | eight chains, near-equal | 8 chains, 10,081 flops (1,260 or 1,261 each); shift simulation passes (2,778 cycles) | run30 |
+| four-state reset simulation | no unknown control output | passes (`xprop_sim.py`) | run30 |
+| `core_clk` skew, slow and fast | 75 ps and 60 ps (doc/plan.rst) | 50.2 ps and 36.2 ps (`check_clock.tcl`) | run30 |
+| `core_clk` insertion, slow and fast | 500 ps and 300 ps | 447.4 ps and 257.2 ps | run30 |
+| `fab_clk` skew and insertion | 50/300 ps slow, 40/180 ps fast | 20.0/206.2 ps and 9.7/101.6 ps | run30 |
+| hand-off views | read back by their tools | passed, timing models within 3.8 ps of the netlist with SPEF at every corner (`make check-views`) | run30 |
 
 ## Open items
 
@@ -159,9 +156,8 @@ says otherwise.
     and the cost compares, 16 lanes a cycle (runs/run17.rst, runs/run23.rst). The Booth-coded
     counts of runs/run17.rst (down to 22,847) were of RTL whose top digit read a bit beyond
     its vector; corrected, the same structure gives 25,289 (doc/design_review.rst L15).
-  * hold buffers at or below 2,000: 6,970 inserted in release 1.3 (run27: tree step 6,722,
-    global route 234, ECO 14; release 1.2 5,958, release 1.1 6,468), and 4 more on the new
-    register's output in release 1.4. Of the 6,823 named hold
+  * hold buffers at or below 2,000: 6,332 inserted in release 1.5 (run30: tree step 5,888,
+    global route 437, ECO 7; release 1.3 6,970, release 1.2 5,958, release 1.1 6,468). Of the 6,823 named hold
     buffers on run28's database (runs/measure_run28.txt), 1,809 feed only scan inputs, 2,626
     scan inputs and other pins and 2,388 only functional pins; 2,113 start at a port
     (`sp_data` 1,569, `sp_hdr` 389), where the capturing register's late arrival stands a
@@ -174,16 +170,17 @@ says otherwise.
   * starting utilization: 43.0% in release 1.2; release 1.3's outline, sized again from its
     netlist, starts at 45.64% (`check_floorplan.py`, held to 46% +-0.5), so the row left
     `signoff/pending`.
-* `rtl/` and `tb/` hold release 1.3's design, and release 1.4's is that design with
-  `eco/ahb_reset_hold.patch` applied (`make fix-src` writes it to `build/fix/src`). The next
-  layout from RTL should take the patch into `rtl/` and `tb/`; the functional ECO's scripts
-  then leave the build and stay in the tree, as the requirements ask of an ECO that a new layout
-  no longer needs.
-* The functional ECO's own route check (`eco/check_routes.tcl` in `eco/route_nets.py`) counts
-  only markers between two nets, because the router's check also marks single held nets
-  against themselves (25 places in the same area on release 1.3's database, which sign-off's
-  `routing` passed). A real violation of one rerouted net against itself would pass that check;
-  sign-off's `routing` and `drc` judge the final database and passed (run29).
+* Each VDD and VSS rail in the 7.8 um channel between surface banks SB0 and SB1 is fed by one
+  M5 strap through a single via stack, since the straps' 5.4 um pitch leaves one pair in the
+  channel. run30's tree step put three BUFx24 clock buffers on one such rail, and its west end
+  dropped 3.01% of VDD. The drop stage moves five write-data buffers off that rail (VDD 2.76% in run30),
+  but the weakness is the grid's: the next floorplan should give the channel a second strap
+  pair or keep large clock buffers out of it. Moving the clock buffer itself cost hold at its
+  registers (runs/run30.rst).
+* The drop stage's route check (`eco/check_routes.tcl` in `eco/route_nets.py`) counts only
+  markers between two nets, because the router's check also marks single held nets against
+  themselves. A real violation of one rerouted net against itself would pass that check;
+  sign-off's `routing` and `drc` judge the final database (both passed in run30).
 * `scripts/congestion.py` reads the GCell usage stored in a database and cannot tell whether it
   came from a route of that database's netlist. A first global route of the ECO's database
   routed 0 nets, since the global router skips nets with wire, and the script passed on the
@@ -192,12 +189,13 @@ says otherwise.
 * The scan shift simulation keeps its Verilator objects under `build/scan_shift_sim`, named
   after the database's file name. In run29 a folder left by run28's clone, whose make rules
   name that clone's path, made it fail; it passed once the folder was removed.
-* Release 1.3's and 1.4's databases up to the reconnect stage are run27's. run28 reused them by their content stamps
-  (the flow inputs equal run27's), and no build from an empty folder of the release commit was
-  run (about 5 hours on this machine), so that the release commit gives the same databases
-  rests on the flow repeating exactly at 14 threads, as earlier runs did.
+* run30 built every stage from an empty build folder at 14 threads, in the working tree of
+  commit 73d2f7e, whose flow inputs the release commit keeps (the later commits add the drop
+  stage and change documents, the Makefile's targets and the bench). It was not repeated from a fresh clone
+  of the release commit, so that the release commit gives the same databases rests on the flow
+  repeating exactly at 14 threads, as earlier runs did.
 * The router has left a net short of a pin of the mirrored surface bank SB0 with no violation
-  reported in three of four recent databases (runs/run28.rst): another net's wire on the pin's
+  reported in three of five recent databases (runs/run28.rst; none in run30): another net's wire on the pin's
   own M4 track next to the macro edge takes the only access. The reconnect stage repairs this
   on the routed database and fails when it cannot, but its test looks at macro pins only;
   sign-off's `routing` and `lvs` judge every net. Nothing in the floorplan or the pin access
@@ -221,14 +219,15 @@ says otherwise.
   at the fast corner and 84 to 102 ps at the slow one (run23); hold repair covers their
   inputs, and sign-off's timing through the macros rests on their typical-only views.
 * The ECO stage routes every signal net again whenever it touches one (run23: 8 hold
-  buffers, 82 minutes of detailed routing; 92 minutes in run27). Routing only the touched
+  buffers, 82 minutes of detailed routing; 92 minutes in run27, 56 in run30). Routing only the touched
   nets on the routed database has not worked: on run10's database with the extraction in the
   same session the router stood at 886,669 violations (runs/run12.rst), in run26 at 941 after
   its second iteration (runs/run26.rst), and for run27's 3 open nets at 876 (runs/run28.rst).
   The reconnect stage's way, a scratch session in which every other net is held as
-  obstructions, routed 24 nets clean in under 5 minutes; it has not been tried for the ECO's
-  own changes, which move and resize cells.
-* The block's worst hold slack is +1.7 ps at FF. Hold inside a block has been seen 4 to 6 ps
+  obstructions, routed 24 nets clean in under 5 minutes, and `eco/route_nets.py` (every
+  other net held as special wiring) routes the drop stage's moved cells; neither has been tried
+  for the ECO stage's own changes, which resize cells and add hold buffers across the die.
+* The block's worst hold slack is +3.6 ps at FF (run30). Hold inside a block has been seen 4 to 6 ps
   worse in flat timing at a top than in the block alone (`signoff help closing`, section
   asap7 at 20,000 cells and more), so a chip that times MVV flat should expect misses of a few ps that the block's own
   sign-off does not show. Not measured here: no top exists.
@@ -240,7 +239,7 @@ says otherwise.
   estimates in the limits state them. The hand-off models carry the same estimate.
 * Static IR drop is fed from the M9 supply pins as ideal sources, since the specification
   gives no bump map. The chip's bumps will add their own drop. On release 1.3's smaller
-  outline the block's own drop on VSS is 2.65% (18.5 mV, run28) against the 3% limit, up
+  outline the block's own drop is 2.76% on VDD and 2.68% on VSS (19.3 and 18.8 mV, run30) against the 3% limit, up
   from 1.32% in release 1.2, so little of the budget is left to the chip's grid.
 * `drc` ran its deck on 80 of the die's 400 windows, as the command does by default, and did
   not judge the markers in the rules that the stock blocks also break. The SRAM macros are
@@ -248,8 +247,8 @@ says otherwise.
   pins without device extraction. ASAP7 has no antenna rules.
 * The timing models come from OpenROAD's `write_timing_model`, and `scripts/view_liberty.tcl`
   adds back the derates that it leaves out. `make check-views` compares them with the
-  netlist and its SPEF within a 5 ps tolerance; run28 read 2.9 ps at worst (SS,
-  `vp_data[58]`), run23 4.6 ps (`ahb_hrdata[8]`), so the margin is thin, and a change in
+  netlist and its SPEF within a 5 ps tolerance; run30 read 3.8 ps at worst (SS,
+  `ahb_hrdata[8]`), run23 4.6 ps (`ahb_hrdata[8]`), so the margin is thin, and a change in
   how `write_timing_model` writes its arcs would show there first.
 
 ## Building and testing
@@ -262,21 +261,18 @@ pytest and then runs the test command:
     make test
 
 It runs the reference model's tests, `signoff run signoff/mvv.toml --only
-lock,design,bench,coverage,mutants`, the same checks of the design with the functional ECO's
-patch (`make fix-bench-check`, `signoff/mvv_fix.toml` on the copy that `make fix-src`
-writes), the flow through placement, the floorplan and scan check
+lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check
 (`scripts/check_floorplan.py`; a miss listed under its key in `signoff/pending` is printed
 and leaves it open, as the starting utilization is now) and `signoff run --early` on the
 placed database. A clean clone of 8e2b790 took 34 minutes with an empty environment and HOME,
 at low priority beside a sign-off run (`.ci/run`, passed).
 
-`make signoff` builds everything to GDS, runs the ECO stage on the routed database and the
-functional ECO on its result, writes
+`make signoff` builds everything to GDS, runs the ECO stage on the routed database, writes
 the hand-off views (`make views`) and runs the whole sign-off and our own checks (`make
 own-checks`: GCell usage in each direction, pin slots, SLVT share and utilization, clock skew
 and insertion at each corner, the input-port report, scan shift simulation, four-state reset
 simulation). `make check-views` reads every view back. The flow stages are `make synth
-floorplan place cts route finish eco reconnect fix`. The first six keep their databases in
+floorplan place cts route finish eco reconnect drop`. The first six keep their databases in
 `build/flow/results/asap7/mvv/base`, and the ECO stage (`flow/eco.tcl`: slew, output port
 buffers, setup at a 10 ps margin by sizing and threshold swaps, hold at a 5 ps margin, then a
 new route if it changed anything) in `.../eco`. Its extraction rewrites the wires of its own
@@ -288,31 +284,26 @@ The reconnect stage (`make reconnect`, `flow/reconnect.tcl` and `flow/reconnect_
 follows on the ECO's routed database: nets whose wire misses a macro pin are routed again with
 their neighbours in a scratch session that holds every other net as obstructions, their new
 routing is read into the database, and the stage fails while a macro pin is still missed.
-Each stage is rebuilt when the content of its inputs changes.
+The drop stage (`make drop`, `flow/drop_move.py`) repairs static drop on the result in the
+flow variant `drop`: it moves five write-data buffers off the overloaded VDD rail between the
+surface banks with every other cell locked and fails if they are not where run30 found them.
+`eco/route_nets.py` routes their nets in a scratch session where every other net is special
+wiring of its own shapes, checks that routing with every net as ordinary wire
+(`eco/check_routes.tcl`) and routes the held nets of any marked pair again, up to five rounds,
+and `flow/reconnect.tcl` reads the routing in. Each stage is rebuilt when the content of its
+inputs changes.
 
-The functional ECO (`make fix`, folder `eco/`) changes the design after release 1.3 without a
-new layout. `rtl/` and `tb/` stay as release 1.3 holds them, so that the stages above rebuild
-its database, and the change of RTL and bench is `eco/ahb_reset_hold.patch`, which `make
-fix-src` applies to a copy in `build/fix/src` (with a `design.json` that names the copy's
-files). The stage synthesizes the copy for sign-off's equivalence check, and
-`eco/ahb_hold.py` adds the new register and gates to the reconnect stage's final database
-with every other cell locked, after checking by their logic the release 1.3 nets that they
-tap. `eco/route_nets.py` routes the changed nets and those with M1 or M2 wire over the new
-cells in a scratch session where every other net is special wiring of its own shapes, checks
-that routing with every net as ordinary wire (`eco/check_routes.tcl`), and routes the held
-nets of any marked pair again with the others, up to five rounds. `flow/reconnect.tcl` reads
-the routing in, and `eco/global_route.tcl` routes the final database globally for requirement
-6 (stage `fixgrt`). Its database is the flow variant `fix`, signed off with
-`signoff/mvv_fix.toml`: the same limits and shared settings (`signoff/mvv.common.toml`), the
-patched copy, its synthesis, and a `[frozen]` table that holds release 1.3's ports, pins,
-outline, placement and clock tree. `FINAL_VARIANT=eco` signs off and hands over release 1.3's
-database, and `FINAL_VARIANT=base` the flow's own.
+`FINAL_VARIANT=drop`, the default, signs off and hands over the drop stage's database,
+`FINAL_VARIANT=eco` the reconnect stage's and `FINAL_VARIANT=base` the flow's own.
 
-Two scripts stay in the tree outside the flow, the build and CI, since no release layout needs
-them: `make eco-swap` (`flow/eco_swap.tcl`, threshold swaps on the ECO's routed database for
-setup; it ran last in run12, on run10's flow database, and runs as committed at ea542db), and
-`scripts/balance_grt_trial.tcl` (the tree's arrival balance repeated on global-route
-parasitics, runs/run15.rst) runs at 8da8b31.
+Some scripts stay in the tree outside the flow, the build and CI, since no release layout
+needs them:
+
+| Scripts | What they did | Runs as committed at |
+|---|---|---|
+| `make eco-swap`, `flow/eco_swap.tcl` | threshold swaps on the ECO's routed database for setup, last in run12 on run10's flow database | ea542db |
+| `scripts/balance_grt_trial.tcl` | the tree's arrival balance repeated on global-route parasitics (runs/run15.rst) | 8da8b31 |
+| `eco/ahb_reset_hold.patch`, `eco/ahb_hold.py`, `eco/design_copy.py`, `eco/global_route.tcl`, `signoff/mvv_fix.toml` | release 1.4's functional ECO on release 1.3's database (runs/run29.rst): the patch applied to a copy of the design by `make fix-src`, the database edit, the global route (stages `fix` and `fixgrt`), and its sign-off configuration with a `[frozen]` table; its route, `eco/route_nets.py` and `eco/check_routes.tcl`, now serves the drop stage | 8e2b790 |
 
 Our own timing aids: `scripts/slack_dump.tcl` and `scripts/correlate.py` compare the flow's
 slack with sign-off's endpoint by endpoint, and `scripts/port_paths.tcl` lists every input
@@ -329,7 +320,7 @@ port with its loads and slack.
 | `tb/`, `tests/cases/` | self-checking testbench and its generated vector files |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's own SDC |
 | `flow/` | ORFS configuration and our hooks: floorplan, macros, pins, grid, scan, clock tree, routing, ECO |
-| `eco/` | the functional ECO: the patch of RTL and bench, the database edit, its routing, check and global route |
+| `eco/` | release 1.4's functional ECO, outside the build (the patch of RTL and bench, the database edit, its global route), and its scratch route and check, which the drop stage uses |
 | `scripts/` | our checks, pin list generator, stage stamps, layout picture, views |
 | `signoff/` | sign-off configurations of the design and of its functional ECO, their shared settings, and the specification's locked limits |
 | `runs/` | table of runs, a record of each, layout pictures |
