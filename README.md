@@ -264,8 +264,8 @@ It runs the reference model's tests, `signoff run signoff/mvv.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check
 (`scripts/check_floorplan.py`; a miss listed under its key in `signoff/pending` is printed
 and leaves it open, as the starting utilization is now) and `signoff run --early` on the
-placed database. A clean clone of 8e2b790 took 34 minutes with an empty environment and HOME,
-at low priority beside a sign-off run (`.ci/run`, passed).
+placed database. A clean clone of 64ad39c took 22 minutes with an empty environment and an
+empty HOME folder on an otherwise idle machine (`.ci/run`, passed).
 
 `make signoff` builds everything to GDS, runs the ECO stage on the routed database, writes
 the hand-off views (`make views`) and runs the whole sign-off and our own checks (`make
